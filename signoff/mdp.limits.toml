@@ -15,9 +15,11 @@ ir_drop_pct = 2.4
 top_layer = "M7"
 top_supply_layer = "M9"
 
+# capture: the clock mux passes core_clk, which the core's clock controller
+# pulses at speed
 [[timing.clock]]
 name = "core_clk"
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "capture"]
 period_ns = 1.111
 uncertainty_ns = [0.008, 0.033]
 
@@ -30,19 +32,19 @@ uncertainty_ns = [0.008, 0.033]
 # lookups and history, from rename
 [[timing.port]]
 name = ["lkp*", "hist*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "capture"]
 input_ns = [0.0, 0.5]
 
 # training and configuration, from the load-store unit
 [[timing.port]]
 name = ["trn*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "capture"]
 input_ns = [0.0, 0.611]
 
 # predictions, to rename
 [[timing.port]]
 name = ["pred*"]
-modes = ["func", "mbist"]
+modes = ["func", "mbist", "capture"]
 output_ns = [0.0, 0.556]
 
 [[timing.port]]
