@@ -168,3 +168,144 @@ script that covers it. Bench runs are named by their plus-arguments.
        previous clear is outstanding, and the load queue discards its
        records at this block's reset.
      - integration notes; not testable at the block's ports
+
+Release 1.1 and capture mode
+============================
+
+The table disable of release 1.1 and the scan capture mode were reviewed
+against the requirements and the specification before the RTL of the change
+was written, by working concrete cases through them. A second review read
+only the requirements, the interface description and the specification, and
+checked the specification of TABLE_OFF against the requirements (E7 to
+E12). The fixes are in the specification, the interface description and
+the integration notes.
+
+.. list-table:: Findings on release 1.1 and capture mode
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With T0 off, a record has no provider unless a tagged table matches.
+       The filter dropped every message without a provider, so after a
+       clear no tagged table could allocate and the predictor never
+       learned.
+     - serious
+     - While T0 is off, a violation without a provider passes the filter
+       and allocates with no provider write, counting every tagged table as
+       longer than the provider.
+     - ``test=tableoff`` (T0 off from empty tables, violations that must
+       allocate)
+   * - E2
+     - The seven new flops on the nearest chain made it 737 flops long
+       against 730 and 731, which fails the floorplan check on chain
+       balance and inverts that chain's output polarity.
+     - serious
+     - One new flop on each of seven chains, so that every chain holds 731
+       or 732. The integration notes restate the chain lengths, polarities
+       and shift count of release 1.1.
+     - scan shift simulation and floorplan check on the ECO netlist
+   * - E3
+     - With the mask only on the write requests, a violation chose a table
+       that was already off in stage 1 and then allocated nowhere, though a
+       longer table qualified.
+     - minor
+     - The stage-1 choice skips tables that are off. A message queued with
+       a choice whose table has since been turned off allocates nothing,
+       and this is stated as an outcome.
+     - ``test=tableoff`` (a table turned off with violations queued)
+   * - E4
+     - A write registered in the cycle before TABLE_OFF took effect landed
+       in the table just turned off, and a clear or reset while a table was
+       off emptied it. Both contradicted the stated outcomes that no write
+       enters a table that is off and that a table turned on again holds
+       what it held.
+     - minor
+     - The boundary is stated by stage, a write registered before it still
+       lands, and the outcome for a table turned on again excepts a clear or
+       a reset.
+     - ``test=tableoff`` (TABLE_OFF written in each cycle around a training
+       write and around a lookup)
+   * - E5
+     - Capture was timed only at the 10 ns of test mode, though the core's
+       clock controller pulses ``core_clk`` at 900 MHz in capture. The setup
+       of paths that only test mode uses (the internal reset held inactive,
+       the macro bypass) went unchecked.
+     - minor
+     - Sign-off times mode ``capture``, with ``core_clk`` at 1.111 ns and
+       the functional port budgets.
+     - whole sign-off in mode ``capture``
+   * - E6
+     - Masking the training write requests in their own logic added a gate
+       to the worst path of release 1.0, from the training queue head to a
+       table's write valid.
+     - risk
+     - The mask acts on an input off that path, beside the clear that
+       cancels the registered write requests, and the path keeps its gates.
+     - setup at SS in the ECO configuration's sign-off, ECO run record
+       (runs/eco1.rst)
+   * - E7
+     - The write mask was placed where the write requests are registered,
+       without saying how a request finds its table. A TABLE_OFF bit
+       selected by a field of the head entry would add gates to the path
+       from the queue head to the write-valid registers.
+     - risk
+     - The write requests of stage 2 are registered per bank, so the mask of
+       a bank is the fixed TABLE_OFF bit of its table, applied beside the
+       clear that cancels the requests. A message with no provider (code 7)
+       decodes to no bank. The stage-2 boundary is unchanged.
+     - setup at SS in the ECO configuration's sign-off, ECO run record
+       (runs/eco1.rst) with the worst path of release 1.0 before and after
+   * - E8
+     - The interface description said in section Where requests meet that a
+       message whose record has no provider is dropped in stage 1, against
+       the violation that passes the filter while T0 is off.
+     - minor
+     - The row excepts, from release 1.1, a violation with the current
+       epoch while T0 is off in its stage 1.
+     - ``test=tableoff``
+   * - E9
+     - The aging sweep of a table that is off was said neither to read nor
+       to write, which left open whether a take step that follows a read
+       made just before the change completes.
+     - minor
+     - A sweep of a table is stopped, with its pointer at zero, at the end
+       of the cycle in which the packet that turns the table off applies,
+       so it makes no access once the table is off and no step is left
+       waiting. No sweep of the table starts while it is off.
+     - ``test=tableoff``
+   * - E10
+     - Three statements failed at the boundary cycles. Two queued messages
+       sharing a bank of a table that is off were said never to write it,
+       and a table that is off was said to be left alone and to hold what
+       it held, though the writes registered by the end of cycle t+1 still
+       land.
+     - minor
+     - The younger of the two messages writes the bank if its table is on
+       when it leaves the queue. The other two statements except the writes
+       registered by the end of cycle t+1.
+     - ``test=tableoff``
+   * - E11
+     - The modes table of the specification lacked ``capture``, and the
+       specification still said that capture is timed by the functional
+       mode.
+     - minor
+     - Mode ``capture`` is in the modes table, with ``core_clk`` at 1.111
+       ns, every path including the bypass registers to the prediction
+       registers, and the functional port budgets. The old sentence is
+       removed there and in the integration notes.
+     - whole sign-off in mode ``capture``, as for E5
+   * - E12
+     - No deadline was given for the TABLE_OFF write after a reset, so a
+       late write let lookups read, and training write, a table that had to
+       stay off.
+     - minor
+     - A packet presented in cycle R+254 or earlier is in force before the
+       first lookup that can hit (presented in R+254) and before the first
+       violation or confirmation is taken (R+255). The interface description
+       and the integration notes state it.
+     - ``test=tableoff`` (TABLE_OFF written right after reset)

@@ -197,6 +197,138 @@ not use.
      - none
      - none
      - starts the table clear and inverts the epoch
+   * - 3
+     - TABLE_OFF
+     - data[6:0]
+     - 0
+     - bit j set turns table Tj off (release 1.1 on, section Table disable)
+
+TABLE_OFF exists from release 1.1 on. Release 1.0 ignores a packet to
+address 3, as it ignores every address that is not listed.
+
+Table disable
+=============
+
+From release 1.1 a table can be turned off by setting its bit in TABLE_OFF,
+so that a block whose macro has failed the memory test can go on predicting
+from the tables that remain. Lookups, training and the aging sweep leave a
+table that is off alone, except that the training writes registered by the
+end of the cycle before the new value is in force are still written
+(section Stage boundary). Its macros keep their contents, and the table
+clear, reset and MBIST still cover its banks.
+
+A reset sets TABLE_OFF to zero with the other configuration registers, so
+every table is on after a reset, the reset that ends MBIST included, and
+software writes TABLE_OFF again after each reset. To keep a table off from
+the start, the packet must be presented in cycle R+254 or earlier (section
+Reset). It then applies to the bank requests of every lookup that can read
+a table after the clear, because lookups presented before cycle R+254 have
+their stage 2 in the clear. It also applies to the stage 1 of every
+violation and confirmation, because these are taken from cycle R+255 on.
+
+Stage boundary
+--------------
+
+A TABLE_OFF packet presented in cycle t is in force from cycle t+2, as for
+the other configuration registers. Each step below uses the value in force
+in the cycle in which the step is made, so the boundary falls at a
+different presentation cycle for each. Stages are numbered as in the
+specification.
+
+.. list-table:: Steps that use TABLE_OFF (packet presented in cycle t)
+   :header-rows: 1
+
+   * - Step
+     - Stage
+     - Uses the new value for
+   * - bank requests of a lookup
+     - lookup stage 2
+     - lookups presented in cycle t or later
+   * - training filter and allocation choice
+     - training stage 1
+     - messages presented in cycle t+1 or later
+   * - training write requests
+     - training stage 2
+     - messages that leave the queue in cycle t+2 or later
+   * - aging sweep of the table
+     - stopped as the packet applies, at the end of cycle t+1
+     - accesses in cycle t+2 or later, and sweep starts in cycle t+1 or
+       later
+
+A lookup's stage 3 and its record follow the bank reads that were granted in
+its stage 2, whatever TABLE_OFF holds by then. A message presented in cycle
+t, on either lane, makes its allocation choice with the old value and forms
+its write requests with the new one. A write request registered at the end
+of cycle t+1 or earlier is written in its stage 3, even to a table that is
+off from cycle t+2.
+
+Outcomes
+--------
+
+.. list-table:: Outcomes while table Tj is off
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - lookup
+     - No lane requests a bank of Tj, so the lookup neither takes nor loses
+       it, and the bank's record of the last lane conflict does not change.
+       The record shows Tj as not read. Read mask bit j is zero, and so are
+       Tj's index, tag and useful counter (for T0, the T0 index and the T0
+       word). Provider and alternate are chosen from the tables that were
+       read, by the rules of the specification.
+   * - lookup with T0 off
+     - Without a tagged match there is no provider and the prediction
+       misses. T0 is never the alternate.
+   * - lookup with every table off
+     - As for a lookup that misses every table. ``valid`` is high, ``hit``
+       low and ``distance`` zero. The record holds provider and alternate 7
+       (none) and the epoch as taken, and every other field is zero.
+   * - training message whose record shows Tj as read (a lookup from before
+       Tj was turned off)
+     - Filtered and applied as any message is, except that no write enters
+       Tj. A provider write to Tj is dropped, and the message's allocation,
+       if it has one, is still made.
+   * - violation
+     - Allocates in the shortest tagged table that is longer than the
+       provider, was read by the lookup, has a zero useful counter in the
+       record and is on in the message's stage 1. A table that is off is
+       skipped and the next one that qualifies is taken. When none
+       qualifies, nothing is allocated.
+   * - violation whose stage-1 choice is Tj, with Tj turned off before its
+       stage 2
+     - Allocates nothing. The choice is not made again, so no other table
+       gets the entry. The provider write is made if the provider's table
+       is on.
+   * - violation with T0 off in its stage 1 and no provider in its record
+     - Passes the filter, enters the queue and counts toward the aging start
+       like any violation. It makes no provider write. It allocates as a
+       violation does, with every tagged table counting as longer than the
+       missing provider, and writes nothing when no table qualifies.
+   * - confirmation or commit without a store, with no provider in its
+       record
+     - Dropped in stage 1, whatever TABLE_OFF holds.
+   * - aging sweep of a bank of Tj
+     - Neither reads nor writes the bank. A sweep of Tj that is running
+       when the packet applies (the end of cycle t+1) is stopped there, in
+       whichever step it is, and its pointer returns to zero, so it makes
+       no access from cycle t+2. The words that it had not reached are
+       aged by a later sweep. While Tj is off a sweep start leaves its
+       sweeps stopped. A clear start or a reset stops the sweep as in
+       release 1.0.
+   * - table clear, reset, MBIST
+     - Unchanged. The clear writes zero to every bank of every table, MBIST
+       tests and flags every macro, and a reset empties the tables through
+       the clear that follows it. A CLEAR does not change TABLE_OFF.
+   * - Tj turned on again
+     - Tj holds what it held when it was turned off (packet in cycle t),
+       after the writes registered by the end of cycle t+1, unless a clear
+       or a reset has run since, which leaves it zero. Records of lookups
+       made while it was off show it as not read, so it is written only for
+       records from before it was turned off and for lookups that read it
+       after the change. To turn a table on empty, software issues a CLEAR
+       on the other lane in the same cycle as the TABLE_OFF packet, or
+       earlier while the table is still off.
 
 Reset
 =====
@@ -245,7 +377,7 @@ appears, and no later one does until lookups presented from cycle R on.
 Timing at the ports
 ===================
 
-.. list-table:: Port budgets in the functional and MBIST modes
+.. list-table:: Port budgets in the functional, MBIST and capture modes
    :header-rows: 1
 
    * - Ports
@@ -310,6 +442,45 @@ Where requests meet
      - MBIST owns every bank; lookups miss every table; training and
        configuration packets are dropped; no clear runs
    * - a message whose record has no provider, or an old epoch
-     - dropped in stage 1
+     - dropped in stage 1, except, from release 1.1, a violation with no
+       provider and the current epoch while T0 is off in its stage 1
+       (section Table disable)
    * - a confirmation or commit without a store that would change nothing
      - dropped in stage 1 and makes no bank request
+   * - a TABLE_OFF packet and lookups in flight
+     - A lookup presented in the packet's cycle or later makes its bank
+       requests with the new value, and an earlier one with the old value.
+       Each prediction and record agrees with the reads that its lookup was
+       granted.
+   * - a TABLE_OFF packet and training in flight
+     - A message presented in the packet's cycle or earlier has made its
+       filter decision and allocation choice with the old value. A write
+       request is dropped when its table is off in the cycle in which the
+       request is formed, so a request registered at the end of the cycle
+       after the packet, or earlier, is written even to a table that the
+       packet turns off.
+   * - two queued messages that share a bank of a table that is off
+     - The younger waits a cycle at the head of the queue as in release 1.0,
+       because the banks of the two messages are compared before writes to
+       tables that are off are dropped. Neither writes the bank while the
+       table stays off. The younger writes it if the table is on when the
+       younger leaves the queue.
+   * - both lanes write TABLE_OFF in one cycle
+     - Lane 1's value stands for the whole register. The two values are not
+       merged.
+   * - TABLE_OFF on one lane and CLEAR on the other, both in cycle t
+     - Both apply. The clear starts in cycle t+1 and writes every bank of
+       every table, and the new TABLE_OFF is in force from cycle t+2. A
+       table turned on in this way is empty, and no lookup reads its old
+       contents.
+   * - a TABLE_OFF packet during the clear
+     - It applies as in any other cycle. The clear goes on over every bank,
+       and lookups miss every table until the clear ends and then follow
+       TABLE_OFF.
+   * - a TABLE_OFF packet during MBIST
+     - Dropped, as every configuration packet is. TABLE_OFF keeps its value,
+       which is zero because MBIST starts from a reset.
+   * - tables turned off and throughput
+     - Unchanged. Two lookups are accepted every cycle, each prediction
+       leaves four cycles after its lookup, and the training stages and the
+       queue keep their timing.

@@ -83,6 +83,17 @@ The library cells are used through wrappers: ``mdp_sram`` (macro and its
 test bypass), ``mdp_clock_gate`` (integrated clock gate), ``mdp_clock_mux``
 and ``mdp_sync`` (two-flop synchronizer).
 
+Release 1.1 adds the configuration register TABLE_OFF, which turns single
+tables off, so that a block with a failing macro still predicts from the
+tables that remain. Its outcomes are given in the interface description
+(section Table disable). The change is a functional ECO on the routed
+database of release 1.0. The lookup mask acts on the bank requests of stage
+2, and the training mask on the allocation choice of stage 1 and on the
+write-valid register of each bank, beside the clear that cancels the write
+requests. The stage-3 read path and the path from the queue head to the
+write requests therefore keep their gates, and throughput and latency are
+unchanged.
+
 Entry formats
 =============
 
@@ -236,6 +247,10 @@ priority:
 A lookup that loses a table's bank gets no read from that table, and the
 table counts as a miss for that lookup only. The lookup is never stalled.
 
+From release 1.1 a lane makes no request for a bank of a table that
+TABLE_OFF turns off in the lookup's stage 2. The lookup then neither takes
+nor loses the bank, and the table is not read.
+
 Prediction
 ----------
 
@@ -321,7 +336,8 @@ Training stages
    * - t+2 or later
      - 2
      - the oldest one or two queued messages leave the queue; the words that
-       they write are computed and registered
+       they write are computed and registered, except writes to a table that
+       is off in this cycle (release 1.1)
    * - t+3 or later
      - 3
      - the registered writes take their banks ahead of the lookups; the
@@ -336,7 +352,8 @@ these holds:
 * the table clear runs in that cycle, or a clear starts in that cycle;
 * ``mbist_en`` is high;
 * its record's epoch differs from the current epoch;
-* its record has no provider;
+* its record has no provider, unless it is a violation and TABLE_OFF turns
+  T0 off in that cycle (release 1.1);
 * it is a confirmation or a commit without a store that would change no
   stored field (under the update rules below);
 * the queue has no free entry for it.
@@ -385,6 +402,12 @@ The allocated word holds the table's tag from the record, distance D,
 confidence 1, useful counter 0 and the valid bit. When no table qualifies,
 nothing is allocated.
 
+From release 1.1 the allocated table must also be on in stage 1 of the
+message. A violation without a provider, which passes the filter only while
+T0 is off, makes no provider write and counts every tagged table as longer
+than the provider. The choice is made once, in stage 1, so an entry whose table
+is off by the message's stage 2 is not allocated at all.
+
 A rebuilt tagged word holds the record's tag for its table, the new distance
 and confidence, the record's useful counter (raised where the rule says) and
 the valid bit. A rebuilt T0 word is the record's T0 word with the half that
@@ -402,6 +425,18 @@ writes, and otherwise waits at the head for the next cycle. A message writes
 at most two banks: the provider's and the allocated table's. Writes are
 never merged, so of two messages that write one word the later one's word
 stands.
+
+The write requests of stage 2 are registered per bank, in one write-valid
+register for each bank, and each register belongs to a fixed table. The
+provider code 7 (none) decodes to no bank, so a message without a provider
+requests only the bank of its allocation. From release 1.1 a request to
+a bank of a table that is off in the cycle of its stage 2 is not
+registered. The mask of a bank is the TABLE_OFF bit of its own table,
+applied beside the clear that cancels the requests, so it needs no select by
+a field of the head entry. A request registered before that cycle is still
+written. The two oldest messages' banks are compared before this mask, so
+the younger can wait a cycle for a bank that neither of them writes while
+the table stays off.
 
 Aging
 -----
@@ -437,22 +472,29 @@ Skipping a word or writing it increments the pointer and goes to read, or
 stops the sweep after word 255. A clear start and a reset stop every sweep
 and return its pointer to zero.
 
+From release 1.1 the sweeps of a table are stopped, and their pointers
+return to zero, at the end of the cycle in which a packet that turns the
+table off applies, so they make no access once the table is off. While the
+table is off a sweep start leaves them stopped. The words that a stopped
+sweep had not reached are aged by a later sweep.
+
 Table clear
 -----------
 
 After reset, and after a CLEAR configuration command, every word of every
 bank is written with zero, one word per bank per cycle, all banks together,
-in 256 cycles. A clear that starts in cycle s writes word w in cycle s+1+w
-(after reset, word w is written in the w-th cycle after the internal reset
-falls, counting that first cycle as zero). When a clear starts, the queue is
-emptied, the writes computed in that cycle are cancelled, every aging sweep
-stops, and messages are dropped until the clear ends. Lookups whose stage 2
-falls in a clear cycle lose every bank and get no prediction. A CLEAR command
-also inverts the one-bit epoch, so that messages carrying records from before
-the clear are dropped. A CLEAR command during a clear restarts it from word
-zero and inverts the epoch again. CLEAR on both lanes in one cycle is one
-command. A lookup whose stage 2 falls in cycle s itself reads the tables as
-they were and carries the old epoch.
+in 256 cycles, including the banks of tables that are off. A CLEAR leaves
+TABLE_OFF as it is. A clear that starts in cycle s writes word w in cycle
+s+1+w (after reset, word w is written in the w-th cycle after the internal
+reset falls, counting that first cycle as zero). When a clear starts, the
+queue is emptied, the writes computed in that cycle are cancelled, every
+aging sweep stops, and messages are dropped until the clear ends. Lookups
+whose stage 2 falls in a clear cycle lose every bank and get no prediction.
+A CLEAR command also inverts the one-bit epoch, so that messages carrying
+records from before the clear are dropped. A CLEAR command during a clear
+restarts it from word zero and inverts the epoch again. CLEAR on both lanes
+in one cycle is one command. A lookup whose stage 2 falls in cycle s itself
+reads the tables as they were and carries the old epoch.
 
 The one-bit epoch tells a record from before the latest clear from a newer
 one only. The integration notes therefore ask that a clear be issued only
@@ -473,6 +515,9 @@ cycles. While ``mbist_en`` is high, MBIST owns every bank, lookups get no
 prediction, training and configuration packets are dropped and no clear
 runs. ``mbist_en`` changes only while ``core_rst_n`` is asserted, and the
 tester resets the block after reading the flags, which clears the tables.
+TABLE_OFF has no effect on the test. It is zero throughout, since the test
+starts from a reset, and software sets it after the exit reset for a table
+whose macro failed.
 
 Clocks, reset and test
 ======================
@@ -504,11 +549,21 @@ Clocks, reset and test
      - 1
      - core_clk, 1.111 ns
      - MBIST paths to every macro, functional ports as in func
+   * - capture
+     - 1
+     - 0
+     - 0
+     - core_clk, 1.111 ns
+     - every path, including those from the macro bypass registers to the
+       prediction registers, with the internal reset held off, the port
+       budgets of func and the test ports as in func
 
 ``core_clk`` and ``test_clk`` meet in ``mdp_clock_mux``, which selects
 ``test_clk`` only while ``test_mode`` and ``scan_en`` are both high. Capture
-runs on ``core_clk`` and is timed by the functional mode. The two clocks are
-asynchronous, and both are stopped while ``scan_en`` changes.
+runs on ``core_clk``, which the core's clock controller pulses at 900 MHz,
+so two capture edges can be 1.111 ns apart. Sign-off times mode capture
+from release 1.1 on. The two clocks are asynchronous, and both are stopped
+while ``scan_en`` changes.
 
 ``core_rst_n`` is asynchronous at the pin. Two flip-flops synchronize it, and
 their output drives a synchronous reset of every control register. While
