@@ -237,3 +237,5 @@ picture: $(PICTURE_GDS)
 
 include flow/views.mk
 include flow/docs.mk
+include flow/eco1.mk
+include flow/integration.mk

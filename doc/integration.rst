@@ -4,9 +4,9 @@ Integration notes
 
 The block ``mdp`` is delivered to the core as a hard macro with its own
 power grid from the cell rails up to M9. The hand-off views are the routed
-GDS, the abstract, the timing models, the netlist, the parasitics and the
-constraints of the sign-off modes, all written by ``make views`` from the
-final database. What is seen at the ports and registers is specified in the
+GDS, the abstract, the timing models, the netlist, the parasitics and plain
+constraints for every sign-off mode at each corner, all written by ``make
+views`` from the final database. What is seen at the ports and registers is specified in the
 interface description (Interface of ``mdp``), which these notes do not
 repeat. They state what the core and the chip must provide, and what the
 views rest on.
@@ -349,6 +349,13 @@ the reset drops violations and confirmations until cycle R+255, so the core
 needs no handshake with the block around a reset beyond the conditions
 below.
 
+A reset also returns TABLE_OFF to zero, so every table is on again. From
+release 1.1, software that keeps a table off writes TABLE_OFF again after
+every reset, the one that ends MBIST included, in cycle R+254 at the
+latest. The value is then in force before any lookup can read a table after
+the clear and before any violation or confirmation is taken (interface
+description, section Table disable).
+
 Conditions on the core
 ======================
 
@@ -451,6 +458,98 @@ must allow for (the run record Hand-off views describes the comparison).
      - 12.4
      - 14.8
 
+Constraints
+===========
+
+The constraints of every sign-off mode (func, shift, mbist and capture) are
+delivered as plain SDC, one file for each mode and corner
+(``sdc/mdp_func_ss.sdc`` and so on). Each file holds the mode's clock, case
+analysis, port delays, drivers, loads, derates and exceptions with their
+comments. It contains numbers and object queries only and sources no other
+file, so any SDC reader can take it with the delivered netlist and
+parasitics.
+
+Sign-off counts each port budget from the clock's arrival at one register
+of the block, the one nearest the mean arrival of the clock's registers,
+and that arrival moves with the corner. The delivered files count every
+port delay from the edge of the clock itself, so that they need no register
+inside the block. An input delay is the budget plus the reference
+register's arrival, and an output delay is the budget less it. The late
+arrival goes into ``-max`` delays and the early arrival into ``-min``
+delays, as sign-off's timer takes them with the 5% on-chip variation. In
+func mode at SS, for example, a lookup must arrive by 906.3 ps after the
+``core_clk`` edge, which is the 500 ps budget plus 406.3 ps. A single file
+cannot serve every corner, since the arrival at FF is 146 to 183 ps earlier
+than at SS. The files of one mode differ only in these delays.
+
+Like sign-off, each file drives every input through ``BUFx2_ASAP7_75t_L``,
+the clock ports included. The edge that the delays count from therefore
+lies at the input of that cell, and each arrival includes the cell's delay
+into the clock net. The Liberty models have no driving cell and count their
+arcs from the edge at the pin. Counted from the pin, a lookup at SS must
+arrive by 818.2 ps (906.3 ps less the cell's 88.1 ps).
+
+The figures in this section come from ``make views`` and ``make
+check-views`` run again on the release run's final database, where the
+abstract and the timing models came out identical to the delivered ones
+(views build on the release database).
+
+.. list-table:: Reference register arrival added to the port budgets, late and early (views build on the release database)
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - func
+     - ``core_clk``
+     - 406.3 and 348.9
+     - 295.1 and 255.4
+     - 232.8 and 202.1
+   * - mbist
+     - ``core_clk``
+     - 403.4 and 347.0
+     - 293.5 and 253.5
+     - 231.2 and 200.9
+   * - capture
+     - ``core_clk``
+     - 405.3 and 350.1
+     - 294.5 and 256.0
+     - 232.9 and 202.1
+   * - shift
+     - ``test_clk``
+     - 431.8 and 375.1
+     - 314.0 and 274.2
+     - 249.0 and 217.5
+
+.. list-table:: Delay of the driving cell into the clock net, late and early (views build on the release database)
+   :header-rows: 1
+
+   * - Clock
+     - Modes
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``core_clk``
+     - func, mbist, capture
+     - 88.1 and 79.4
+     - 63.4 and 57.2
+     - 50.6 and 45.6
+   * - ``test_clk``
+     - shift
+     - 14.1 and 12.4
+     - 9.6 and 8.5
+     - 6.9 and 6.1
+
+``make check-views`` reads each file in a fresh OpenSTA session with the
+delivered netlist and the kit's cell and SRAM Liberty at the file's corner,
+and fails on any warning, for example a name that matches nothing. With the
+corner's parasitics it then compares the worst setup and hold slack, and
+those of every port, with sign-off's own reading of the mode on the final
+database, and fails on a difference above 0.1 ps. All twelve files passed,
+with 2,012 slacks compared in each (views build on the release database).
+
 Test
 ====
 
@@ -528,10 +627,11 @@ macro's read data (specification, section Clocks, reset and test).
    start ``core_clk`` and release ``core_rst_n`` after at least four of its
    rising edges.
 
-Capture is timed by the functional mode at ``core_clk``. No sign-off mode
-holds ``test_mode`` high with ``scan_en`` low, however, so the paths that
-only capture uses, from the bypass registers to the compare and select,
-were timed at ``core_clk`` during implementation but not at sign-off.
+From release 1.1 sign-off times capture as a mode of its own at
+``core_clk`` (specification, section Clocks, reset and test), so the paths
+that only capture uses, from the bypass registers to the compare and
+select, are held to setup and hold at every corner. Release 1.0 timed them
+at ``core_clk`` during implementation but not at sign-off.
 
 MBIST
 -----
@@ -563,13 +663,38 @@ While ``mbist_en`` is high, lookups get no prediction and training and
 configuration are dropped, as the interface description gives (section
 Where requests meet).
 
+Integration trial
+=================
+
+``make integration`` builds a small wrapper around the block from the
+abstract, the func models and the kit's files alone, reading the views from
+the folder that ``INTEGRATION_VIEWS`` names (views/ by default). The block
+is placed in R0 with a margin of 17.28 um, a whole number of sites, rows
+and track pitches, so that every signal pin falls on a wrapper track. Then
+23 pins on the west, north and south edges are routed through buffers to
+wrapper ports, both supplies are joined and the paths into and out of the
+block are timed at SS, TT and FF (run record Integration trial). Every pin
+was reached on its own layer from outside its edge, and the router left no
+violation. Since M9 is obstructed over the whole block, the supply pins can
+only be reached from above, as the bumps reach them, and the core's grid
+cannot join them on M9 or below.
+
+The trial counts the port budgets from the mean of the model's shortest and
+longest clock tree paths (306.5 ps at SS, 231.7 ps at TT and 188.5 ps at
+FF), which stands for a core tree balanced to the block's, and every slack
+is then positive. Counted from the ``core_clk`` edge at the block's pin,
+hold at ``lkp1_valid`` misses by 210 ps and setup at ``pred0_valid`` by
+46 ps at SS, so the core's registers at the ports must see the clock about
+the block's insertion delay after its pin, as section Constraints gives it.
+
 Not established
 ===============
 
 No top level has read the views. The abstract was read back by OpenROAD
-without a warning, but no routing to its signal or supply pins was tried,
-and it carries no antenna figures for the pins. The shift models and the
-copied constraints were not timed against anything, and the comparison of
-the func models with the block has no bound. The copied constraints source
-the sign-off command's ``sdc.tcl`` for the mean clock arrival, so they need
-that command where they are read.
+without a warning, but no routing to its signal or supply pins was tried.
+It carries no antenna figures for the pins, because the kit's cell and
+macro LEFs have no antenna data and its technology LEF has no antenna
+rules. The shift models were not timed against anything, and the
+comparison of the func models with the block has no bound. Capture and
+MBIST have constraints but no timing model of their own. The constraints
+were read and timed by OpenSTA only, and no other SDC reader has been tried.

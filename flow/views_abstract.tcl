@@ -2,12 +2,12 @@
 set corners {typical TT}
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/finish/final.odb
+read_db $::env(VIEW_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set units [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set views $build/views
+set views $::env(VIEWS_DIR)
 file mkdir $views
 
 proc microns {value} {
@@ -47,14 +47,14 @@ file delete $views/mdp.v.raw
 # supply pins: the M9 straps under each bump's pad, found from the grid's
 # source points, which stand on those straps at the bump's centre and to
 # either side of it
-set handle [open $build/pdn/sources.toml]
+set handle [open $::env(VIEW_SOURCES)]
 set sources [read $handle]
 close $handle
 set m9 [$tech findLayer M9]
 set supply_pins {}
 foreach net {VDD VSS} {
   if {![regexp "sources\\.$net = (\\\[.*?\\\])\\n" $sources -> points]} {
-    error "views: no $net source points in sources.toml"
+    error "views: no $net source points in $::env(VIEW_SOURCES)"
   }
   set straps {}
   foreach {-> layer x y} [regexp -all -inline {\["(\w+)", ([\d.]+), ([\d.]+)\]} $points] {

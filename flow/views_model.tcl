@@ -5,8 +5,8 @@ source [file dirname [info script]]/setup.tcl
 
 set corner $::env(CORNER)
 set mode $::env(MODE)
-set views $build/views
-read_db $build/finish/final.odb
+set views $::env(VIEWS_DIR)
+read_db $::env(VIEW_DB)
 apply_settings
 read_spef $views/mdp_$corner.spef
 set ::clock_tree_built 1

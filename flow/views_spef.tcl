@@ -1,8 +1,8 @@
 set corners {typical TT}
 source [file dirname [info script]]/setup.tcl
 
-read_db $build/finish/final.odb
-set views $build/views
+read_db $::env(VIEW_DB)
+set views $::env(VIEWS_DIR)
 file mkdir $views
 
 define_process_corner -ext_model_index 0 X

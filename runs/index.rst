@@ -181,3 +181,4 @@ Records
    signoff
    views
    release
+   integration
