@@ -144,12 +144,14 @@ $(BUILD)/finish/final.gds: $(BUILD)/finish/final.odb $(BUILD)/finish/klayout.lyt
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -n 30 $(@D)/gds.log; rm -f $@; exit 1; }
 	@if grep -iE 'warn|\[ERROR\]' $(@D)/gds.log | grep -v -e 'Matches GDS_ALLOW_EMPTY' -e 'DEF UNITS does not match reader DBU' | grep .; then rm -f $@; exit 1; fi
 
-# skew, insertion and clock-pin slew in every mode at every corner
-CLOCK_MODES = func mbist shift
+# skew, insertion and clock-pin slew in every mode at every corner, of the
+# layout in LAYOUT (release 1.0 unless told)
+LAYOUT ?= $(BUILD)/finish
+CLOCK_MODES = func mbist shift capture
 CLOCK_CORNERS = slow typical fast
-clock-reports: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/finish/clock_$(mode)_$(corner).log))
+clock-reports: $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),$(LAYOUT)/clock_$(mode)_$(corner).log))
 
-$(BUILD)/finish/clock_%.log: $(BUILD)/finish/final.odb $(BUILD)/finish/final.spef flow/clock_report.tcl
+$(LAYOUT)/clock_%.log: $(LAYOUT)/final.odb $(LAYOUT)/final.spef flow/clock_report.tcl
 	@STAGE_DB=$< MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/clock_report.tcl > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
 	@mv $@.new $@
 	@grep '^clock' $@ | tail -n 1
@@ -159,10 +161,10 @@ $(BUILD)/finish/clock_%.log: $(BUILD)/finish/final.odb $(BUILD)/finish/final.spe
 # SRAMs take the specification's power at their access rate, and the Liberty's
 # power gives an upper bound, which is reported and not judged.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-IR_INPUTS = $(BUILD)/finish/final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/activity.tcl flow/ir.tcl flow/ir_map.py
-ir: $(BUILD)/finish/final_ir.txt
+IR_INPUTS = $(LAYOUT)/final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/activity.tcl flow/ir.tcl flow/ir_map.py
+ir: $(LAYOUT)/final_ir.txt
 
-$(BUILD)/finish/final_ir.txt: $(IR_INPUTS)
+$(LAYOUT)/final_ir.txt: $(IR_INPUTS)
 	$(call run_stage,ir_liberty,STAGE_DB=$< SRAM_POWER=liberty IR_PREFIX=$(@D)/ir_liberty POWER_TABLE=$(SIGNOFF_OUT)/power/instances.tsv $(OPENROAD) flow/ir.tcl)
 	@$(PYTHON) flow/ir_map.py --bound $(@D)/ir_liberty > $(@D)/ir_map_liberty.log || { cat $(@D)/ir_map_liberty.log; exit 1; }
 	@grep -E '^(VDD|VSS): worst' $(@D)/ir_map_liberty.log | sed 's/^/upper bound, Liberty SRAM power: /'
@@ -171,22 +173,37 @@ $(BUILD)/finish/final_ir.txt: $(IR_INPUTS)
 	@cat $(@D)/ir_map.log $(@D)/ir_map_liberty.log > $@
 	@grep -E '^(VDD|VSS): worst|^ir_map' $(@D)/ir_map.log
 
-# whole sign-off from a clean checkout: the command and the project's own
-# scripts on the final netlist and layout; every one runs, and any failure fails
+# whole sign-off from a clean checkout: release 1.0, then its ECO; the
+# command and the project's own scripts on both final netlists and layouts,
+# and the hand-off views of the ECO's layout. Every step runs, and any
+# failure fails.
 SIGNOFF_FLAGS ?=
+ECO1_SIGNOFF_OUT = $(BUILD)/signoff/eco1
+ECO1_VIEWS = VIEW_SRC=$(BUILD)/eco1/finish SIGNOFF_CONFIG=signoff/mdp_eco1.toml
+
+define own_scripts
+	$(PYTHON) scripts/scan_shift_sim.py $(1)/mdp.v || status=1; \
+	$(PYTHON) scripts/mbist_sim.py $(1)/mdp.v || status=1; \
+	$(PYTHON) scripts/fourstate_sim.py $(1)/mdp.v || status=1; \
+	$(PYTHON) scripts/vt_share.py $(1)/final.odb || status=1; \
+	FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
+endef
+
 signoff:
 	@$(MAKE) --no-print-directory finish
-	@$(MAKE) --no-print-directory views
+	@$(MAKE) --no-print-directory eco1-finish
+	@$(MAKE) --no-print-directory views $(ECO1_VIEWS)
 	@status=0; \
-	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory check-eco1-frozen || status=1; \
+	$(MAKE) --no-print-directory check-views $(ECO1_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports || status=1; \
+	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(BUILD)/eco1/finish || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mdp_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory ir || status=1; \
-	$(PYTHON) scripts/scan_shift_sim.py $(BUILD)/finish/mdp.v || status=1; \
-	$(PYTHON) scripts/mbist_sim.py $(BUILD)/finish/mdp.v || status=1; \
-	$(PYTHON) scripts/fourstate_sim.py $(BUILD)/finish/mdp.v || status=1; \
-	$(PYTHON) scripts/vt_share.py $(BUILD)/finish/final.odb || status=1; \
-	FLOORPLAN_DB=$(BUILD)/finish/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(MAKE) --no-print-directory ir LAYOUT=$(BUILD)/eco1/finish SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
+	$(call own_scripts,$(BUILD)/finish) \
+	$(call own_scripts,$(BUILD)/eco1/finish) \
 	exit $$status
 
 # checks for every landing
@@ -219,14 +236,18 @@ FORCE:
 
 # function checks and the landing run
 
-.PHONY: ci function picture
+.PHONY: ci function function-eco1 picture
 
 SIGNOFF_JOBS ?= $(shell nproc)
 
 function:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 
-ci: function flow-ci
+# the ECO's patched sources, with the same checks
+function-eco1: eco1-src
+	signoff run signoff/mdp_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco1
+
+ci: function function-eco1 flow-ci
 
 # small layout picture for the README: the routed GDS, with M3, M4 and the
 # cell outlines shown

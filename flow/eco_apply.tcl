@@ -7,7 +7,8 @@ set db [ord::get_db]
 
 # threshold swaps found by flow/eco.tcl on extracted parasitics
 set handle [open $build/eco/swaps.txt]
-set count 0
+set flops 0
+set logic 0
 while {[gets $handle line] >= 0} {
   lassign [split $line " "] name master_name
   set inst [$block findInst $name]
@@ -15,10 +16,14 @@ while {[gets $handle line] >= 0} {
   if {$inst eq "NULL" || $master eq "NULL"} {
     error "eco: $name or $master_name is not in the routed database"
   }
+  if {[[$inst getMaster] isSequential]} {
+    incr flops
+  } else {
+    incr logic
+  }
   $inst swapMaster $master
-  incr count
 }
 close $handle
-puts "eco: $count flops swapped"
+puts "eco: [expr {$flops + $logic}] threshold swaps, $flops flops to a slower flavour and $logic logic cells to SLVT"
 
 write_db $build/eco/eco.odb

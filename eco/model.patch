@@ -1,0 +1,284 @@
+diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
+--- a/model/mdp_model.sv	2026-12-24 16:19:42.515052144 +0000
++++ b/model/mdp_model.sv	2026-12-24 17:06:22.807871605 +0000
+@@ -62,6 +62,8 @@
+   localparam int MBIST_EARLIEST = 1536;
+   localparam int MBIST_LATEST = 2600;
+ 
++  localparam logic [3:0] TABLE_OFF_ADDRESS = 4'd3;
++
+   // record fields
+ 
+   function automatic logic [2:0] rec_provider(record_t r);
+@@ -349,11 +351,12 @@
+ 
+   // configuration, epoch and clear state
+ 
+-  logic [CONF_W-1:0] threshold;
+-  logic [3:0]        aging;
+-  logic              epoch;
+-  logic              clear_run;
+-  logic [ADDR_W-1:0] clear_word;
++  logic [CONF_W-1:0]     threshold;
++  logic [3:0]            aging;
++  logic [NUM_TABLES-1:0] table_off;
++  logic                  epoch;
++  logic                  clear_run;
++  logic [ADDR_W-1:0]     clear_word;
+ 
+   // training write registers (stage 3) and aging sweeps
+ 
+@@ -401,7 +404,8 @@
+       logic [ADDR_W-1:0] word [2];
+       table_number = b / 2;
+       for (int n = 0; n < 2; n++) begin
+-        lane_request[n][b] = lookup_valid_s1[n] && (int'(lane_index(n, table_number)) % 2 == b % 2);
++        lane_request[n][b] = lookup_valid_s1[n] && !table_off[table_number]
++                             && (int'(lane_index(n, table_number)) % 2 == b % 2);
+         word[n] = word_of(lane_index(n, table_number));
+       end
+ 
+@@ -410,7 +414,7 @@
+       bank_we[b] = 1'b0;
+       bank_addr[b] = '0;
+       bank_wdata[b] = '0;
+-      bank_idle[b] = !mbist_en && !clear_run && !write_valid[b]
++      bank_idle[b] = !mbist_en && !clear_run && !write_valid[b] && !table_off[table_number]
+                      && !lane_request[0][b] && !lane_request[1][b];
+       sweep_word_written[b] = write_valid[b] && write_addr[b] == sweep_pointer[b];
+ 
+@@ -443,10 +447,10 @@
+           grant[winner][table_number] = 1'b1;
+         end
+         bank_addr[b] = word[winner];
+-      end else if (b >= 2 && sweep_state[b] == SWEEP_READ) begin
++      end else if (b >= 2 && !table_off[table_number] && sweep_state[b] == SWEEP_READ) begin
+         bank_ce[b] = 1'b1;
+         bank_addr[b] = sweep_pointer[b];
+-      end else if (b >= 2 && sweep_state[b] == SWEEP_WRITE) begin
++      end else if (b >= 2 && !table_off[table_number] && sweep_state[b] == SWEEP_WRITE) begin
+         bank_ce[b] = 1'b1;
+         bank_we[b] = 1'b1;
+         bank_addr[b] = sweep_pointer[b];
+@@ -671,9 +675,27 @@
+               || new_useful != old_useful;
+   endfunction
+ 
++  // The allocation target is chosen once, in stage 1, from the tables that are
++  // on then. A violation without a provider counts every tagged table as longer.
++  function automatic logic [2:0] allocation_choice(logic [1:0] kind, record_t r,
++                                                   logic [NUM_TABLES-1:0] off);
++    int first;
++    if (kind != KIND_VIOLATION) begin
++      return TABLE_NONE;
++    end
++    first = rec_provider(r) == TABLE_NONE ? 1 : int'(rec_provider(r)) + 1;
++    for (int i = first; i <= NUM_TAGGED; i++) begin
++      if (rec_read(r, i) && rec_useful(r, i) == 0 && !off[i]) begin
++        return 3'(i);
++      end
++    end
++    return TABLE_NONE;
++  endfunction
++
+   // the words that one message writes: the provider's and the allocated one
+   function automatic void message_writes(logic [1:0] kind, logic [DIST_W-1:0] distance,
+-                                         record_t r, output write_t provider_write,
++                                         record_t r, logic [2:0] allocation,
++                                         output write_t provider_write,
+                                          output write_t allocate_write);
+     logic [2:0]        provider;
+     logic [DIST_W-1:0] new_distance;
+@@ -686,7 +708,7 @@
+ 
+     provider_write = '0;
+     allocate_write = '0;
+-    provider_write.valid = 1'b1;
++    provider_write.valid = provider != TABLE_NONE;
+     if (provider == 0) begin
+       logic [BASE_IDX_W-1:0] index;
+       index = rec_base_index(r);
+@@ -694,7 +716,7 @@
+       provider_write.addr = word_of(index);
+       provider_write.data = r[R_BASE_LSB +: WORD_W];
+       provider_write.data[16 * int'(index[9]) +: 16] = {6'b0, new_distance, new_confidence};
+-    end else begin
++    end else if (provider != TABLE_NONE) begin
+       logic [BASE_IDX_W-1:0] index;
+       index = BASE_IDX_W'(rec_index(r, int'(provider)));
+       provider_write.bank = bank_of(int'(provider), index);
+@@ -703,28 +725,27 @@
+                              new_useful, 1'b1, 8'b0};
+     end
+ 
+-    if (kind == KIND_VIOLATION) begin
+-      for (int i = int'(provider) + 1; i <= NUM_TAGGED; i++) begin
+-        if (!allocate_write.valid && rec_read(r, i) && rec_useful(r, i) == 0) begin
+-          logic [BASE_IDX_W-1:0] index;
+-          index = BASE_IDX_W'(rec_index(r, i));
+-          allocate_write.valid = 1'b1;
+-          allocate_write.bank = bank_of(i, index);
+-          allocate_write.addr = word_of(index);
+-          allocate_write.data = {rec_tag(r, i), distance, 3'd1, 2'd0, 1'b1, 8'b0};
+-        end
+-      end
++    if (allocation != TABLE_NONE) begin
++      logic [BASE_IDX_W-1:0] index;
++      index = BASE_IDX_W'(rec_index(r, int'(allocation)));
++      allocate_write.valid = 1'b1;
++      allocate_write.bank = bank_of(int'(allocation), index);
++      allocate_write.addr = word_of(index);
++      allocate_write.data = {rec_tag(r, int'(allocation)), distance, 3'd1, 2'd0, 1'b1, 8'b0};
+     end
+   endfunction
+ 
+-  logic [CONF_W-1:0] threshold_next;
+-  logic [3:0]        aging_next;
+-  logic [1:0]        enter;
+-  int                violations_entering;
++  logic [CONF_W-1:0]     threshold_next;
++  logic [3:0]            aging_next;
++  logic [NUM_TABLES-1:0] table_off_next;
++  logic [1:0]            enter;
++  logic [2:0]            lane_allocation [2];
++  int                    violations_entering;
+ 
+   logic [1:0]        queue_kind [QUEUE_DEPTH];
+   logic [DIST_W-1:0] queue_distance [QUEUE_DEPTH];
+   record_t           queue_record [QUEUE_DEPTH];
++  logic [2:0]        queue_allocation [QUEUE_DEPTH];
+   int                queue_count;
+ 
+   always_comb begin
+@@ -733,6 +754,7 @@
+ 
+     threshold_next = threshold;
+     aging_next = aging;
++    table_off_next = table_off;
+     clear_start = 1'b0;
+     for (int n = 0; n < 2; n++) begin
+       if (train_valid_s0[n] && train_kind_s0[n] == KIND_CONFIG && !mbist_en) begin
+@@ -740,6 +762,7 @@
+           CFG_THRESHOLD: threshold_next = train_record_s0[n][6:4];
+           CFG_AGING: aging_next = train_record_s0[n][7:4];
+           CFG_CLEAR: clear_start = 1'b1;
++          TABLE_OFF_ADDRESS: table_off_next = train_record_s0[n][4 +: NUM_TABLES];
+           default: ;
+         endcase
+       end
+@@ -755,8 +778,10 @@
+       offer[n] = train_valid_s0[n] && train_kind_s0[n] != KIND_CONFIG
+                  && !clear_run && !clear_start && !mbist_en
+                  && train_record_s0[n][R_EPOCH] == epoch
+-                 && rec_provider(train_record_s0[n]) != TABLE_NONE
++                 && (rec_provider(train_record_s0[n]) != TABLE_NONE
++                     || (train_kind_s0[n] == KIND_VIOLATION && table_off[0]))
+                  && (train_kind_s0[n] == KIND_VIOLATION || changed);
++      lane_allocation[n] = allocation_choice(train_kind_s0[n], train_record_s0[n], table_off);
+     end
+ 
+     // free entries as at the start of the cycle
+@@ -780,9 +805,9 @@
+   write_t second_writes [2];
+ 
+   always_comb begin
+-    message_writes(queue_kind[0], queue_distance[0], queue_record[0],
++    message_writes(queue_kind[0], queue_distance[0], queue_record[0], queue_allocation[0],
+                    first_writes[0], first_writes[1]);
+-    message_writes(queue_kind[1], queue_distance[1], queue_record[1],
++    message_writes(queue_kind[1], queue_distance[1], queue_record[1], queue_allocation[1],
+                    second_writes[0], second_writes[1]);
+     leave_first = queue_count >= 1;
+     leave_second = queue_count >= 2;
+@@ -804,6 +829,7 @@
+     if (reset) begin
+       threshold <= 3'd1;
+       aging <= 4'd10;
++      table_off <= '0;
+       epoch <= 1'b0;
+       clear_run <= !mbist_en;
+       clear_word <= '0;
+@@ -815,15 +841,17 @@
+         write_data[b] <= '0;
+       end
+     end else begin
+-      int         count;
+-      int         sum;
+-      logic [1:0] kinds [QUEUE_DEPTH];
++      int                count;
++      int                sum;
++      logic [1:0]        kinds [QUEUE_DEPTH];
+       logic [DIST_W-1:0] distances [QUEUE_DEPTH];
+-      record_t    records [QUEUE_DEPTH];
+-      int         leaving;
++      record_t           records [QUEUE_DEPTH];
++      logic [2:0]        allocations [QUEUE_DEPTH];
++      int                leaving;
+ 
+       threshold <= threshold_next;
+       aging <= aging_next;
++      table_off <= table_off_next;
+ 
+       // clear
+       if (clear_start) begin
+@@ -837,18 +865,18 @@
+         end
+       end
+ 
+-      // writes for stage 3
++      // writes for stage 3, none to a table that is off in this cycle
+       for (int b = 0; b < NUM_BANKS; b++) begin
+         write_valid[b] <= 1'b0;
+       end
+       if (!clear_start) begin
+         for (int a = 0; a < 2; a++) begin
+-          if (leave_first && first_writes[a].valid) begin
++          if (leave_first && first_writes[a].valid && !table_off[first_writes[a].bank / 2]) begin
+             write_valid[first_writes[a].bank] <= 1'b1;
+             write_addr[first_writes[a].bank] <= first_writes[a].addr;
+             write_data[first_writes[a].bank] <= first_writes[a].data;
+           end
+-          if (leave_second && second_writes[a].valid) begin
++          if (leave_second && second_writes[a].valid && !table_off[second_writes[a].bank / 2]) begin
+             write_valid[second_writes[a].bank] <= 1'b1;
+             write_addr[second_writes[a].bank] <= second_writes[a].addr;
+             write_data[second_writes[a].bank] <= second_writes[a].data;
+@@ -866,11 +894,13 @@
+         kinds[e] = '0;
+         distances[e] = '0;
+         records[e] = '0;
++        allocations[e] = TABLE_NONE;
+       end
+       for (int e = leaving; e < queue_count; e++) begin
+         kinds[count] = queue_kind[e];
+         distances[count] = queue_distance[e];
+         records[count] = queue_record[e];
++        allocations[count] = queue_allocation[e];
+         count++;
+       end
+       for (int n = 0; n < 2; n++) begin
+@@ -878,6 +908,7 @@
+           kinds[count] = train_kind_s0[n];
+           distances[count] = train_distance_s0[n];
+           records[count] = train_record_s0[n];
++          allocations[count] = lane_allocation[n];
+           count++;
+         end
+       end
+@@ -888,6 +919,7 @@
+         queue_kind[e] <= e < count ? kinds[e] : '0;
+         queue_distance[e] <= e < count ? distances[e] : '0;
+         queue_record[e] <= e < count ? records[e] : '0;
++        queue_allocation[e] <= e < count ? allocations[e] : TABLE_NONE;
+       end
+       queue_count <= count;
+ 
+@@ -899,7 +931,7 @@
+ 
+   // aging sweeps of the tagged banks
+ 
+-  assign sweep_start = aging_count + violations_entering >= (1 << aging);
++  assign sweep_start = violations_entering > 0 && aging_count + violations_entering >= (1 << aging);
+ 
+   always_ff @(posedge core_clk) begin
+     for (int b = 2; b < NUM_BANKS; b++) begin
