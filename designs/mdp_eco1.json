@@ -52,7 +52,7 @@
       "+test=mbist",
       "+test=aging",
       "+test=testmode",
-      "+test=random +seed=1",
+      "+test=tableoff",
       "+test=random +seed=2"
     ]
   },

@@ -594,28 +594,46 @@ flop's output drives the next one's scan input, so a chain with an odd
 number of flops inverts from ``scan_in`` to ``scan_out``. The order of each
 chain is in the delivered netlist.
 
-.. list-table:: Scan chains in the final netlist (release run)
+Release 1.1 adds the seven TABLE_OFF flops of configuration register
+TABLE_OFF (interface description, section Configuration registers) to the
+chains as an ECO, one on each of seven chains, each beside a flop of its
+chain on the same free-running clock leaf. Each added flop inverts, so the
+polarity of those seven chains changes.
+
+.. list-table:: Scan chains in the final netlist
    :header-rows: 1
 
    * - Chains
-     - Flops each
-     - ``scan_out`` against ``scan_in``
+     - Release 1.0 flops
+     - Release 1.0 polarity
+     - Release 1.1 flops
+     - Release 1.1 polarity
    * - 0, 1, 2, 4, 5, 6
      - 730
-     - same polarity
-   * - 3, 7
+     - same
+     - 731
+     - inverted
+   * - 3
+     - 731
+     - inverted
+     - 732
+     - same
+   * - 7
+     - 731
+     - inverted
      - 731
      - inverted
 
-The chains hold 5,842 flops, so a load or unload takes 731 shifts, or
-7.31 us at 100 MHz. In shift mode every clock gate is held open by
-``scan_en``. In test mode each macro's chip enable is held low, so the
-macros keep their contents, and a bypass register stands in for each
-macro's read data (specification, section Clocks, reset and test).
+The chains of release 1.1 hold 5,849 flops, so a load or unload takes 732
+shifts, or 7.32 us at 100 MHz (release 1.0: 5,842 flops and 731 shifts).
+In shift mode every clock gate is held open by ``scan_en``. In test mode
+each macro's chip enable is held low, so the macros keep their contents,
+and a bypass register stands in for each macro's read data (specification,
+section Clocks, reset and test).
 
 #. Stop ``core_clk`` and ``test_clk`` low. Raise ``test_mode``, then
    ``scan_en``.
-#. Shift each pattern in on ``test_clk``, 731 cycles.
+#. Shift each pattern in on ``test_clk``, 732 cycles (731 for release 1.0).
 #. Stop ``test_clk`` low and lower ``scan_en``. The multiplexer now passes
    ``core_clk``.
 #. Capture with one or more pulses of ``core_clk``, and stop it low.
@@ -627,11 +645,11 @@ macro's read data (specification, section Clocks, reset and test).
    start ``core_clk`` and release ``core_rst_n`` after at least four of its
    rising edges.
 
-From release 1.1 sign-off times capture as a mode of its own at
-``core_clk`` (specification, section Clocks, reset and test), so the paths
-that only capture uses, from the bypass registers to the compare and
-select, are held to setup and hold at every corner. Release 1.0 timed them
-at ``core_clk`` during implementation but not at sign-off.
+Sign-off times capture as a mode of its own at ``core_clk``
+(specification, section Clocks, reset and test), in the configurations of
+both releases, so the paths that only capture uses, from the bypass
+registers to the compare and select, are held to setup and hold at every
+corner.
 
 MBIST
 -----

@@ -95,3 +95,208 @@ Known gaps
   one, adds reads in idle cycles whose data nothing uses. The macro access
   check catches it in every run, first in ``test=smoke`` in the mutant
   check of ``signoff``.
+
+Release 1.1
+===========
+
+Release 1.1 adds the configuration register TABLE_OFF (interface
+description, section Table disable). The model and testbench of release 1.1
+are the patches eco/model.patch and eco/tb.patch, which make applies with
+the RTL patch to copies of model/, tb/ and rtl/. The files of release 1.0
+stay as they are.
+
+Model
+-----
+
+The model takes TABLE_OFF in training stage 1 like the other configuration
+registers, with lane 1 standing over lane 0. The value in force masks the
+bank requests of lookup stage 2, the training filter and allocation choice
+of stage 1 and the write requests of stage 2. The allocation choice is kept
+with the queued message, and the queue pairs messages on their banks before
+the write mask.
+
+The aging sweeps use the value that the packets of the cycle apply, not the
+value in force. When a packet turns a table off, its sweeps are stopped at
+the end of the cycle in which the packet applies (t+1 for a packet
+presented in cycle t), whatever state they are in, and their pointers
+return to zero. A sweep access in cycle t+1 is still made, and none
+follows. A sweep start in cycle t+1 or later leaves them stopped while the
+table is off. When a packet turns the table on again, a start in the cycle
+in which it applies already starts its sweeps, and they begin at word 0.
+A sweep therefore never runs while its table is off, and the idle test of
+a sweep does not look at TABLE_OFF.
+
+The model of release 1.0 started the sweeps when AGING was lowered below
+the violation count, in a cycle in which no violation entered. The
+specification starts them only in a cycle in which a violation enters. The
+bench of release 1.0 never lowered AGING in traffic, so this did not show.
+The model of release 1.1 follows the specification.
+
+Bench
+-----
+
+Two checks in every run follow TABLE_OFF without the model. The bench keeps
+the value that the packets of each cycle leave in the register, with lane 1
+last, zero in reset and no change during MBIST. A prediction must not read
+a table that was off for its lookup, and with every table off it must be a
+plain miss (``hit`` low, provider and alternate 7, every record field but
+the epoch zero). No macro of a table that has been off for two cycles may
+be enabled, except by the clear. The per-cycle comparison of outputs and
+macro pins with the model runs as before.
+
+The random configuration packets of ``test=reset``, ``test=mbist``,
+``test=tableoff`` and ``test=random`` now include TABLE_OFF, mostly with one
+or two tables off and with the unused data bits at random. The workload
+sends none and draws the same random numbers as before, so its traffic and
+figures are those of release 1.0.
+
+.. list-table:: Bench runs added or changed in release 1.1
+   :header-rows: 1
+
+   * - Run
+     - Traffic and explicit checks
+   * - ``test=tableoff``
+     - the cases in the table below, then each table off alone and every
+       table off in mid-traffic, random TABLE_OFF and CLEAR packets in
+       traffic, and 240 cycles of two lookups a cycle, each answered four
+       cycles later, while TABLE_OFF changes every 20 cycles
+   * - ``test=random``, seed 2
+     - the eight phases of release 1.0 and eight more with TABLE_OFF
+       packets, records without a provider returned with training and
+       AGING lowered to between 2 and 4, with resets after phases 5 and 11
+
+The sweep cases run at AGING 0 with a violation in cycle s, so the sweeps
+start in cycle s+1. The violation's record names T0 alone, so it writes
+no tagged table. Word 0 of bank 7 (T3, index 1) holds a valid entry with useful
+counter 3, and the words behind it are empty. A full sweep of the bank
+therefore reads word 0 in cycle s+2, writes it in s+4 and reads the next
+words in s+5, s+7 and every second cycle after. The bench records each
+access to the bank from cycle s to s+11 through the macro model and
+compares it with this sequence, cut after cycle t+1 when T3 is turned off
+in cycle t.
+
+.. list-table:: Directed cases of test=tableoff
+   :header-rows: 1
+
+   * - Case
+     - Outcome checked
+   * - T0 off from empty tables, violations without a provider (E1)
+     - the first allocates in T1, the second lowers T1 and allocates in T2,
+       and at AGING 0 one of them starts the sweeps
+   * - T4 turned off while its sweep waits to read past word 0, then on
+     - no access to T4 while it is off or in the 40 cycles after it is on,
+       and the next sweep start reads word 0 of bank 8 in cycle s+2
+   * - T3 turned off in each cycle from s-2 to s+6, around the sweep read
+       and the sweep write of word 0 of bank 7
+     - For a packet in cycle s or earlier the bank sees no access. For a
+       later one it sees the accesses of the full sweep up to cycle t+1 and
+       none after, so word 0 is written only for a packet in s+3 or later.
+       No access follows in the 20 cycles after T3 is on again, and the
+       next start reads word 0 first and lowers its useful counter.
+   * - T3 turned on in each cycle from s-2 to s+2
+     - the full sweep for a packet in cycle s or earlier, which applies by
+       the end of the start cycle s+1, and no access for a later one
+   * - T0 turned on in each cycle from two before to one after a violation
+       without a provider
+     - the entry is allocated when T0 was off in the violation's stage 1
+   * - T2, the allocation target, turned off in each cycle from three before
+       to three after a violation (E4)
+     - the entry goes to T3 when the choice saw T2 off, nowhere when only the
+       write request did, and to T2 otherwise
+   * - T1, the provider, turned off in the same cycles
+     - the provider write is dropped when its request saw T1 off, and the
+       allocation in T2 is made in every case
+   * - a table turned off and on in each cycle from three before to three
+       after a lookup on both lanes
+     - the read mask follows the value in the lookup's stage 2
+   * - T2 turned off with eight violations queued for it (E3)
+     - the queued ones allocate nowhere else, a later one goes to T3, and T2
+       keeps the last entry written before the change
+   * - two queued messages on one bank of a table that is off, two more
+       behind them
+     - the younger waits a cycle, so the fourth message writes in cycle s+5
+   * - T2 turned on again without a clear, with a CLEAR on the other lane,
+       and after a CLEAR while it was off
+     - it holds its entry unchanged in the first case and is empty in the
+       others, and a packet during the clear applies
+   * - TABLE_OFF on both lanes in one cycle, with unused data bits set
+     - lane 1's value stands for the whole register
+   * - a reset with tables off, and a packet in cycle R
+     - every table is on after the reset, and the packet of cycle R is in
+       force after the clear
+
+The twelve runs of release 1.1 are those of release 1.0 with the two random
+seeds merged into one run of twice the length, which makes room for
+``test=tableoff``:
+
+.. code-block:: text
+
+   +test=smoke       +test=workload   +test=conflicts  +test=history
+   +test=training    +test=config     +test=reset      +test=mbist
+   +test=aging       +test=testmode   +test=tableoff   +test=random +seed=2
+
+Results
+-------
+
+The runs were made with Verilator 5.046 (``--binary --timing``) on the RTL
+only, with the patches of release 1.1 applied to copies of rtl/, model/ and
+tb/. Each run takes less than 0.2 s, and the twelve together about 1 s.
+
+.. list-table:: Bench on the RTL of release 1.1
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - the ten runs of release 1.0 that remain
+     - pass, and the workload gives ``lookup_rate`` 2.000,
+       ``lookup_latency`` 4 and no dropped messages, as in release 1.0
+   * - ``test=tableoff``
+     - pass, 5,674 cycles
+   * - ``test=random``, seed 2
+     - pass, 8,331 cycles
+   * - ``test=random``, seeds 1 and 5, outside the list
+     - pass
+
+On the RTL of release 1.0, which ignores address 3, the four runs that
+send TABLE_OFF packets fail at the first macro access that differs from
+the model after a packet that turns a table off, and the other eight pass.
+The bench reports a macro access at the falling edge of the cycle after
+the one in which it is made.
+
+.. list-table:: Bench on the RTL of release 1.0
+   :header-rows: 1
+
+   * - Run
+     - First packet that turns a table off
+     - Failure reported
+   * - ``test=reset``
+     - cycle 583, T1 and T4
+     - cycle 751, bank 3 (T1) enabled while T1 is off
+   * - ``test=mbist``
+     - cycle 289, T3 and T4
+     - cycle 292, bank 7 (T3) enabled in the first cycle in which T3 is
+       off, where the model makes no access
+   * - ``test=tableoff``
+     - cycle 271, T0
+     - cycle 278, bank 0 (T0) enabled while T0 is off
+   * - ``test=random``, seed 2
+     - cycle 2508, T1 and T4
+     - cycle 2751, bank 3 (T1) enabled while T1 is off
+
+Not covered
+-----------
+
+* A TABLE_OFF packet during MBIST is dropped, but no port can show it.
+  MBIST owns every bank, and the reset that ends the test sets TABLE_OFF to
+  zero, so a packet that was wrongly taken leaves no trace after the test.
+  ``test=mbist`` sends such packets, and only the model and the bench drop
+  them.
+* The rule that every clock gate passes the clock while ``scan_en`` is high
+  cannot be seen at the ports of the RTL, so the bench does not check it.
+  Every reader of a bypass register (tag compare, sweep take state, MBIST
+  compare) follows an access that loads it, so a gate that blocks the clock
+  in an idle cycle changes no output. The outputs in shift are not
+  specified, and the RTL has no chains. On the netlist a chain shifts only
+  if every gate on its flops passes the clock, which the scan shift
+  simulation shows.
+* The bench of release 1.1 has not been run on a netlist.

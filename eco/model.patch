@@ -1,6 +1,6 @@
 diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
---- a/model/mdp_model.sv	2026-12-24 16:19:42.515052144 +0000
-+++ b/model/mdp_model.sv	2026-12-24 17:06:22.807871605 +0000
+--- a/model/mdp_model.sv
++++ b/model/mdp_model.sv
 @@ -62,6 +62,8 @@
    localparam int MBIST_EARLIEST = 1536;
    localparam int MBIST_LATEST = 2600;
@@ -38,28 +38,6 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
          word[n] = word_of(lane_index(n, table_number));
        end
  
-@@ -410,7 +414,7 @@
-       bank_we[b] = 1'b0;
-       bank_addr[b] = '0;
-       bank_wdata[b] = '0;
--      bank_idle[b] = !mbist_en && !clear_run && !write_valid[b]
-+      bank_idle[b] = !mbist_en && !clear_run && !write_valid[b] && !table_off[table_number]
-                      && !lane_request[0][b] && !lane_request[1][b];
-       sweep_word_written[b] = write_valid[b] && write_addr[b] == sweep_pointer[b];
- 
-@@ -443,10 +447,10 @@
-           grant[winner][table_number] = 1'b1;
-         end
-         bank_addr[b] = word[winner];
--      end else if (b >= 2 && sweep_state[b] == SWEEP_READ) begin
-+      end else if (b >= 2 && !table_off[table_number] && sweep_state[b] == SWEEP_READ) begin
-         bank_ce[b] = 1'b1;
-         bank_addr[b] = sweep_pointer[b];
--      end else if (b >= 2 && sweep_state[b] == SWEEP_WRITE) begin
-+      end else if (b >= 2 && !table_off[table_number] && sweep_state[b] == SWEEP_WRITE) begin
-         bank_ce[b] = 1'b1;
-         bank_we[b] = 1'b1;
-         bank_addr[b] = sweep_pointer[b];
 @@ -671,9 +675,27 @@
                || new_useful != old_useful;
    endfunction
@@ -273,12 +251,22 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        end
        queue_count <= count;
  
-@@ -899,7 +931,7 @@
+@@ -899,13 +931,16 @@
  
    // aging sweeps of the tagged banks
  
 -  assign sweep_start = aging_count + violations_entering >= (1 << aging);
 +  assign sweep_start = violations_entering > 0 && aging_count + violations_entering >= (1 << aging);
  
++  // the sweeps of a table follow the TABLE_OFF value that this cycle's packet
++  // applies, not the one in force, so that they stop as the packet applies and
++  // a start in the same cycle already sees the new value
    always_ff @(posedge core_clk) begin
      for (int b = 2; b < NUM_BANKS; b++) begin
+       logic advance;
+       advance = 1'b0;
+-      if (reset || clear_start) begin
++      if (reset || clear_start || table_off_next[b / 2]) begin
+         sweep_state[b] <= SWEEP_STOP;
+         sweep_pointer[b] <= '0;
+       end else begin

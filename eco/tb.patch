@@ -1,6 +1,6 @@
 diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
---- a/tb/mdp_tb.sv	2026-12-24 16:19:42.515238403 +0000
-+++ b/tb/mdp_tb.sv	2026-12-24 16:55:20.197441826 +0000
+--- a/tb/mdp_tb.sv
++++ b/tb/mdp_tb.sv
 @@ -6,6 +6,8 @@
    localparam int RING = 64;
    localparam int POOL = 128;
@@ -189,7 +189,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
        endcase
      end
      if (chance(clear_percent)) begin
-@@ -1955,6 +2046,392 @@
+@@ -1955,6 +2046,493 @@
      read_back();
    endtask
  
@@ -261,6 +261,59 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +                "a violation allocates in T1 over an empty T2 and T3");
 +  endtask
 +
++  // accesses of a full sweep of bank 7 started in cycle s + 1, by cycle from s:
++  // word 0 read and written, then the empty words behind it
++  localparam int SWEEP_READS = 'b1010_1010_0100;
++  localparam int SWEEP_WRITES = 'b1_0000;
++
++  // a violation in cycle s, which starts the sweeps in cycle s + 1 at AGING 0,
++  // and a TABLE_OFF packet on the other lane in cycle s + offset; bit k of
++  // reads and writes is set for an access to the bank in cycle s + k
++  task automatic sweep_around(int offset, bit packet, logic [NUM_TABLES-1:0] mask, int bank,
++                              logic epoch, output int reads, output int writes,
++                              output logic [ADDR_W-1:0] first);
++    int lane;
++    int unsigned count;
++    lane = (offset + 4) % 2;
++    reads = 0;
++    writes = 0;
++    first = '1;
++    count = mdp_macro_log::accesses[bank];
++    for (int c = offset < 0 ? offset : 0; c <= 12; c++) begin
++      next_cycle();
++      if (c >= 1 && mdp_macro_log::accesses[bank] != count) begin
++        if (reads == 0 && writes == 0) begin
++          first = mdp_macro_log::last_addr[bank];
++        end
++        if (mdp_macro_log::last_we[bank]) begin
++          writes |= 1 << (c - 1);
++        end else begin
++          reads |= 1 << (c - 1);
++        end
++      end
++      count = mdp_macro_log::accesses[bank];
++      if (packet && c == offset) begin
++        set_table_off(1 - lane, mask);
++      end
++      if (c == 0) begin
++        send_message(lane, KIND_VIOLATION, 7'd1, made_record(0, 10'h1fe, 2, 0, epoch));
++      end
++    end
++  endtask
++
++  // word 0 of bank 7 (T3 index 1, looked up by PC 1) valid with useful counter
++  // 3, and T3 on with its sweeps stopped
++  task automatic make_swept_entry(logic epoch);
++    record_t r;
++    turn_off(7'b000_1000);
++    turn_off('0);
++    r = made_record(3, 10'h001, 4, 2, epoch);
++    r[R_USE_LSB + USE_W * 2 +: USE_W] = 2'd3;
++    train_and_settle(KIND_CONFIRM, 7'd4, r);
++    probe(40'h001, r);
++    expect_true(rec_provider(r) == 3 && rec_useful(r, 3) == 3, "a useful entry in word 0 of bank 7");
++  endtask
++
 +  task automatic test_tableoff();
 +    logic [PC_W-1:0] pc;
 +    logic [PC_W-1:0] held_pc;
@@ -273,6 +326,9 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    int landed;
 +    int unsigned count;
 +    logic [ADDR_W-1:0] address;
++    int reads;
++    int writes;
++    logic epoch;
 +
 +    reset_and_clear();
 +    fresh_next = 40'h3f;
@@ -322,9 +378,9 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    end
 +    expect_true(count > 2 * (NUM_BANKS - 2), "a violation without a provider counts toward the aging start");
 +
-+    // the sweep of a table that is off waits and goes on from its word; the
-+    // packet goes out with the sweep of bank 8 about to read, so that it waits
-+    // in its read state, the words before it being empty
++    // the sweep of a table that is turned off stops, stays stopped when the
++    // table is turned on again, and a later start sweeps it from word 0; the
++    // packet goes out with the sweep of bank 8 about to read, past empty words
 +    run_cycles(30);
 +    while (model.sweep_state[8] != model.SWEEP_READ) begin
 +      next_cycle();
@@ -333,14 +389,59 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    run_cycles(3);
 +    count = mdp_macro_log::accesses[8] + mdp_macro_log::accesses[9];
 +    address = mdp_macro_log::last_addr[8];
++    expect_true(address != '0, "the sweep of T4 has passed word 0 when T4 is turned off");
 +    run_cycles(60);
 +    expect_true(mdp_macro_log::accesses[8] + mdp_macro_log::accesses[9] == count,
 +                "the sweep leaves the banks of T4 alone while it is off");
 +    turn_off(7'b000_0001);
-+    run_cycles(10);
-+    expect_true(mdp_macro_log::accesses[8] + mdp_macro_log::accesses[9] > count
-+                && mdp_macro_log::last_addr[8] >= address,
-+                "the sweep of T4 goes on from its word once T4 is on");
++    run_cycles(40);
++    expect_true(mdp_macro_log::accesses[8] + mdp_macro_log::accesses[9] == count,
++                "the sweep of T4 stays stopped once T4 is on");
++    epoch = r[R_EPOCH];
++    sweep_around(0, 1'b0, '0, 8, epoch, reads, writes, address);
++    expect_true(reads[2] && address == '0, "a later start sweeps T4 again from word 0");
++
++    // T3 turned off in each cycle around the sweep read and the sweep write of
++    // word 0 of bank 7: the sweep makes the accesses of cycle s + offset + 1
++    // and earlier, none later, and the next start begins again at word 0
++    for (int offset = -2; offset <= 6; offset++) begin
++      int lowered;
++      make_swept_entry(epoch);
++      sweep_around(offset, 1'b1, 7'b000_1000, 7, epoch, reads, writes, address);
++      want = offset >= 1 ? (1 << (offset + 2)) - 1 : 0;
++      expect_true(reads == (SWEEP_READS & want) && writes == (SWEEP_WRITES & want),
++                  $sformatf("T3 off %0d cycles from a sweep start: reads %0b and writes %0b, not %0b and %0b",
++                            offset, reads, writes, SWEEP_READS & want, SWEEP_WRITES & want));
++      count = mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7];
++      turn_off('0);
++      run_cycles(20);
++      expect_true(mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7] == count,
++                  "the sweeps of T3 stay stopped once T3 is on");
++      lowered = offset >= 3 ? 1 : 0;
++      probe(40'h001, r);
++      expect_true(rec_provider(r) == 3 && rec_useful(r, 3) == 3 - lowered,
++                  $sformatf("T3 off %0d cycles from a sweep start: useful counter %0d", offset, 3 - lowered));
++      sweep_around(0, 1'b0, '0, 7, epoch, reads, writes, address);
++      expect_true(reads == SWEEP_READS && writes == SWEEP_WRITES && address == '0,
++                  $sformatf("after T3 off %0d cycles from a sweep start, the next start sweeps from word 0",
++                            offset));
++      probe(40'h001, r);
++      expect_true(rec_useful(r, 3) == 2 - lowered, "the next sweep lowers word 0 of bank 7");
++    end
++
++    // T3 turned on in each cycle around a sweep start: the start of cycle
++    // s + 1 starts the sweep when the packet applies in that cycle or earlier
++    for (int offset = -2; offset <= 2; offset++) begin
++      make_swept_entry(epoch);
++      turn_off(7'b000_1000);
++      sweep_around(offset, 1'b1, '0, 7, epoch, reads, writes, address);
++      want = offset <= 0 ? -1 : 0;
++      expect_true(reads == (SWEEP_READS & want) && writes == (SWEEP_WRITES & want),
++                  $sformatf("T3 on %0d cycles from a sweep start: reads %0b and writes %0b", offset, reads, writes));
++      probe(40'h001, r);
++      expect_true(rec_useful(r, 3) == (offset <= 0 ? 2 : 3),
++                  $sformatf("T3 on %0d cycles from a sweep start: useful counter", offset));
++    end
 +    next_cycle();
 +    send_config(0, CFG_AGING, 16'd10);
 +
@@ -582,7 +683,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
    task automatic test_random(int seed);
      make_hot_set(32 + below(16), 1'b0);
      pattern_branches = 1'b1;
-@@ -1962,13 +2439,20 @@
+@@ -1962,13 +2540,20 @@
      pool_reach = 48;
      pool_age_min = 2;
      reset_and_clear();
@@ -606,7 +707,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          pulse_reset(4 + below(4));
        end
      end
-@@ -2016,6 +2500,8 @@
+@@ -2016,6 +2601,8 @@
      junk = 1'b1;
      pattern_branches = 1'b0;
      workload_pairs = 1'b0;
@@ -615,7 +716,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
      pool_age_min = 2;
      pool_reach = 32;
      set_traffic(0, 0, 0, 0, 0, 0, 0, 0);
-@@ -2027,6 +2513,7 @@
+@@ -2027,6 +2614,7 @@
          result_hit[n][k] = 1'b0;
          result_distance[n][k] = '0;
          result_record[n][k] = '0;
@@ -623,7 +724,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          issued_valid[n][k] = 1'b0;
          issued_pc[n][k] = '0;
        end
-@@ -2092,6 +2579,7 @@
+@@ -2092,6 +2680,7 @@
        "mbist": test_mbist();
        "aging": test_aging();
        "testmode": test_testmode();
