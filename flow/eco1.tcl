@@ -143,6 +143,7 @@ puts "eco1: [llength $added] cells added, [llength $registers] of them registers
 
 # dead logic of the start
 set removed {}
+set unused {}
 set sweeping 1
 while {$sweeping} {
   set sweeping 0
@@ -168,12 +169,19 @@ while {$sweeping} {
         dict set touched [$net getName] $net
       }
     }
-    lappend removed [$inst getName]
+    set index [lsearch -exact $added $inst]
+    if {$index >= 0} {
+      # a patch cell whose output nothing reads
+      set added [lreplace $added $index $index]
+      lappend unused [$inst getName]
+    } else {
+      lappend removed [$inst getName]
+    }
     odb::dbInst_destroy $inst
     set sweeping 1
   }
 }
-puts "eco1: [llength $removed] cells of the start left without loads and removed"
+puts "eco1: [llength $removed] cells of the start left without loads and removed, and [llength $unused] patch cells that nothing reads"
 foreach net [$block getNets] {
   if {![llength [$net getITerms]] && ![llength [$net getBTerms]] && ![$net isSpecial]} {
     dict unset touched [$net getName]
@@ -188,8 +196,8 @@ proc placed_centre {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    if {[llength [$net getITerms]] > 40} continue
-    foreach other [$net getITerms] {
+    # a wide net counts by its first forty pins
+    foreach other [lrange [$net getITerms] 0 39] {
       set neighbour [$other getInst]
       if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
       set box [$neighbour getBBox]
@@ -225,7 +233,15 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+# a free site beside each new cell keeps the pins of its locked
+# neighbours reachable
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $added {
+  dpl::set_padding_inst $inst 0 0
+}
 dict for {name placement} $status {
   [$block findInst $name] setPlacementStatus $placement
 }
@@ -379,19 +395,40 @@ close $handle
 set handle [open $eco/cells_removed.txt w]
 puts $handle [join $removed "\n"]
 close $handle
-set handle [open $eco/nets_rerouted.txt w]
-puts $handle [join [lsort [dict keys $touched]] "\n"]
-close $handle
 
 write_db $eco/patched.odb
 
 # detailed route, as in the flow
-detailed_route \
-  -output_drc $eco/drc.rpt \
-  -output_maze $eco/maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
+# The router can stop on a pin that its first passes left without an access
+# point (DRT-1231). The wires of every net within 3 um of that pin are then
+# taken up, and the route is run again.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $eco/drc.rpt -output_maze $eco/maze.log -drc_report_iter_step 5 -verbose 1} message]} break
+  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> name]} {
+    error "eco1: detailed route stopped: $message"
+  }
+  set box [[$block findInst $name] getBBox]
+  set margin [expr {3 * [$block getDefUnits]}]
+  set cleared 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
+    if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set touched [$net getName] $net
+      incr cleared
+    }
+  }
+  puts "eco1: detailed route stopped on $name, wires of $cleared nets near it taken up"
+}
 write_db $eco/routed.odb
+
+set handle [open $eco/nets_rerouted.txt w]
+puts $handle [join [lsort [dict keys $touched]] "\n"]
+close $handle
 
 set violations [expr {[file exists $eco/drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type} [exec cat $eco/drc.rpt]]] : 0}]
 puts "eco1: $violations router violations"
