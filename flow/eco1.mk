@@ -50,7 +50,7 @@ $(ECO1)/route/inputs.sha: $(ECO1)/patch/patch.json $(BUILD)/finish/final.odb FOR
 	$(call stamp,$(ECO1)/patch/patch.json $(BUILD)/finish/final.odb $(BUILD)/finish/final.spef $(FLOW_COMMON) constraints/mdp_func.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1.tcl)
 
 $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
-	$(call run_stage,eco1,ECO_DIR=$(ECO1)/route ECO_PATCH=$(ECO1)/patch/patch.tcl.txt ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
+	$(call run_stage,eco1,ECO_DIR=$(ECO1)/route ECO_LOG=$(ECO1)/route/eco1.log ECO_PATCH=$(ECO1)/patch/patch.tcl.txt ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
 	  BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco1.tcl)
 
 # fill, final database, netlist and parasitics

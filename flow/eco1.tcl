@@ -372,6 +372,39 @@ foreach flop $registers {
 puts "eco1: chains of [join $lengths {, }] flops after the change"
 connect_supplies
 
+# The router computes pin access only for the pins of nets that it routes,
+# and stops (DRT-1231) when it later rips up an untouched net beside the new
+# cells whose pins then have no access point. The nets of every cell within
+# 2 um of a new cell are therefore routed again too.
+set margin [expr {2 * [$block getDefUnits]}]
+set boxes {}
+foreach inst $added {
+  set box [$inst getBBox]
+  lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+}
+set neighbours 0
+foreach inst [$block getInsts] {
+  if {[$inst isPhysicalOnly] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set near 0
+  foreach area $boxes {
+    lassign $area x0 y0 x1 y1
+    if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+      set near 1
+      break
+    }
+  }
+  if {!$near} continue
+  incr neighbours
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+puts "eco1: nets of $neighbours cells beside the new ones routed again as well"
+
 # wires of every touched net are routed again
 set rerouted 0
 dict for {name net} $touched {
@@ -404,9 +437,14 @@ write_db $eco/patched.odb
 # taken up, and the route is run again.
 for {set attempt 1} {1} {incr attempt} {
   if {![catch {detailed_route -output_drc $eco/drc.rpt -output_maze $eco/maze.log -drc_report_iter_step 5 -verbose 1} message]} break
-  if {$attempt >= 3 || ![regexp {Pin (\S+)/\S+ does not have access point} $message -> name]} {
+  # the error's text is in the stage's log, not in the Tcl error
+  set log [read [set handle [open $::env(ECO_LOG)]]]
+  close $handle
+  set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} $log]
+  if {$attempt >= 3 || ![llength $pins]} {
     error "eco1: detailed route stopped: $message"
   }
+  set name [lindex $pins end]
   set box [[$block findInst $name] getBBox]
   set margin [expr {3 * [$block getDefUnits]}]
   set cleared 0
