@@ -33,10 +33,11 @@ set handle [open $eco/route/worst_path_before.txt]
 set kept 0
 set endpoint ""
 while {[gets $handle line] >= 0} {
-  lassign $line name master
+  # names hold backslashes, so the line is split, not read as a list
+  lassign [split $line " "] name master
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
-    error "eco1: [$name] of the start's worst path is gone or resized"
+    error "eco1: $name of the start's worst path is gone or resized"
   }
   incr kept
   set endpoint $inst
@@ -51,7 +52,7 @@ foreach corner {slow fast} {
   read_spef -corner $corner $eco/finish/final.spef
 }
 set worst [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
-set path [lindex [find_timing_paths -path_delay max -corner slow -to [$endpoint getName]/* -sort_by_slack -group_path_count 1] 0]
+set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins -of_objects [get_cells [$endpoint getName]]] -sort_by_slack -group_path_count 1] 0]
 puts [format "eco1: setup at SS %.1f ps, on the start's worst path %.1f ps; hold at FF %.1f ps" \
   [get_property $worst slack] [get_property $path slack] \
   [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0] slack]]
