@@ -31,7 +31,6 @@ puts "finish: [llength [[ord::get_db_block] getInsts]] instances, written to $ec
 set block [ord::get_db_block]
 set handle [open $eco/route/worst_path_before.txt]
 set kept 0
-set endpoint ""
 while {[gets $handle line] >= 0} {
   # names hold backslashes, so the line is split, not read as a list
   lassign [split $line " "] name master
@@ -40,19 +39,6 @@ while {[gets $handle line] >= 0} {
     error "eco1: $name of the start's worst path is gone or resized"
   }
   incr kept
-  set endpoint $inst
 }
 close $handle
 puts "eco1: the worst setup path of the start keeps its $kept cells"
-
-# timing of the ECO's layout at SS on its own parasitics
-set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_func.sdc
-foreach corner {slow fast} {
-  read_spef -corner $corner $eco/finish/final.spef
-}
-set worst [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack -group_path_count 1] 0]
-set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins -of_objects [get_cells [$endpoint getName]]] -sort_by_slack -group_path_count 1] 0]
-puts [format "eco1: setup at SS %.1f ps, on the start's worst path %.1f ps; hold at FF %.1f ps" \
-  [get_property $worst slack] [get_property $path slack] \
-  [get_property [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack -group_path_count 1] 0] slack]]
