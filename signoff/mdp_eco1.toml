@@ -16,3 +16,15 @@ built = "build/views/mdp.lef"
 [[rebuilt]]
 committed = "views/mdp_*.lib"
 built = "build/views/mdp_*.lib"
+
+# the ECO's own targets
+# size: the patch as computed before layout (811 cells with the seven
+# registers, runs/eco1.rst), against the plan's estimate of about a hundred
+[[goal]]
+figure = "cells_added"
+max = 900
+
+# setup at SS within 10 ps of release 1.0's +77.5 ps
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0675
