@@ -708,9 +708,12 @@ the block's insertion delay after its pin, as section Constraints gives it.
 Not established
 ===============
 
-No top level has read the views. The abstract was read back by OpenROAD
-without a warning, but no routing to its signal or supply pins was tried.
-It carries no antenna figures for the pins, because the kit's cell and
+No sign-off level has read the views. The integration trial (section
+Integration trial) placed the abstract, routed 23 of its 1,005 signal pins
+and both supplies, and timed the wrapper with the func models, but it is no
+sign-off of a top level. The Liberty models have no ``pg_pin`` groups, so a
+flow that takes supply pins from Liberty finds none. The abstract carries
+no antenna figures for the pins, because the kit's cell and
 macro LEFs have no antenna data and its technology LEF has no antenna
 rules. The shift models were not timed against anything, and the
 comparison of the func models with the block has no bound. Capture and

@@ -131,6 +131,8 @@ Not run
 No sign-off run was made on the views, and no top level has read them. The
 LEF was read back by OpenROAD without a warning, but no routing against it
 was tried. The comparison has no bound and does not fail on a difference.
-The shift models and the ``sdc/`` copies were not timed against anything.
-The copied constraints source the sign-off command's ``sdc.tcl`` for the
-mean clock arrival, so they need that command where they are read.
+The shift models were not timed against anything. From release 1.1 the
+``sdc/`` folder holds plain constraints for every mode and corner, checked
+by ``make check-views`` (doc/integration.rst, section Constraints). The
+release 1.0 copies sourced the sign-off command's ``sdc.tcl`` for the mean
+clock arrival, so they needed that command where they were read.
