@@ -76,14 +76,14 @@ $(ECO1)/finish/final.gds: $(ECO1)/finish/final.odb $(ECO1)/finish/klayout.lyt
 
 # the ECO configuration's [frozen] exceptions, from the ECO's own lists
 .PHONY: eco1-frozen check-eco1-frozen
-eco1-frozen: $(ECO1)/route/routed.odb
+eco1-frozen: $(ECO1)/finish/final.odb
 	$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/route/cells_added.txt \
-	  --removed $(ECO1)/route/cells_removed.txt --out signoff/mdp_eco1.frozen.toml
+	  --removed $(ECO1)/route/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out signoff/mdp_eco1.frozen.toml
 
 # the committed exceptions must be those of the ECO just built
-check-eco1-frozen: $(ECO1)/route/routed.odb
+check-eco1-frozen: $(ECO1)/finish/final.odb
 	@$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/route/cells_added.txt \
-	  --removed $(ECO1)/route/cells_removed.txt --out $(ECO1)/route/frozen.toml > /dev/null
+	  --removed $(ECO1)/route/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out $(ECO1)/route/frozen.toml > /dev/null
 	@cmp -s $(ECO1)/route/frozen.toml signoff/mdp_eco1.frozen.toml || \
 	  { echo "check-eco1-frozen: signoff/mdp_eco1.frozen.toml differs from the ECO just built (make eco1-frozen)"; exit 1; }
 	@echo "check-eco1-frozen: the committed exceptions are the ECO's"

@@ -4,6 +4,29 @@ set eco $::env(ECO_DIR)
 read_db $eco/route/routed.odb
 apply_settings
 
+# The clock leaf of a new flop drives one more sink, which took its slew at
+# the new flop's clock pin to 60.3 ps at TT. The leaf's buffer moves to its
+# SLVT twin, which keeps footprint and pins, so no wire changes.
+set block [ord::get_db_block]
+set handle [open $eco/route/cells_added.txt]
+set resized {}
+while {[gets $handle line] >= 0} {
+  lassign [split $line " "] name master
+  if {![string match SDFH* $master]} continue
+  set driver [[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput]
+  set buffer [$driver getInst]
+  if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$buffer getMaster] getName] -> cell flavour]} {
+    $buffer swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+    lappend resized "[$buffer getName] [[$buffer getMaster] getName]"
+  }
+}
+close $handle
+file mkdir $eco/finish
+set handle [open $eco/finish/cells_resized.txt w]
+puts -nonewline $handle [join $resized "\n"]
+close $handle
+puts "eco1: [llength $resized] clock leaf buffers of new flops moved to SLVT"
+
 # filler as in release 1.0
 set fillers {}
 foreach vt {L R SL} {

@@ -24,26 +24,30 @@ def main():
     parser.add_argument("--start", required=True)
     parser.add_argument("--added", required=True)
     parser.add_argument("--removed", required=True)
+    parser.add_argument("--resized", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     added = names(arguments.added)
     removed = names(arguments.removed)
+    resized = names(arguments.resized)
     registers = [name for name in added if not name.startswith("eco1_")]
     lines = [HEADER, "[frozen]", f"start = {quoted(arguments.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]']
     lines.append("except = [")
     lines.append('  "FILLER*",')
     lines.append('  "eco1_*",')
-    for name in registers + removed:
+    for name in registers + removed + resized:
         lines.append(f"  {quoted(name)},")
     lines.append("]")
     lines.append('reason = "the ECO adds the TABLE_OFF register (one scan flop on each of seven chains, on the free-running clock) '
                  'and its logic (cells named eco1_*), removes the gates of the start that the change left without loads, '
+                 'moves the clock leaf buffers of the new flops to SLVT, '
                  'and takes out the fill to place the new cells, then fills again"')
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print(f"eco1_frozen: {len(added)} added ({len(registers)} registers), {len(removed)} removed, written to {arguments.out}")
+    print(f"eco1_frozen: {len(added)} added ({len(registers)} registers), {len(removed)} removed, "
+          f"{len(resized)} resized, written to {arguments.out}")
     return 0
 
 

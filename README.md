@@ -38,7 +38,32 @@ with mode `capture` too. The outline is a die of 184.464 x 95.040 um
 
 ## Open items
 
-OPEN_ITEMS
+- The abstract carries no antenna figures. No LEF of the ASAP7 platform
+  (cells, SRAM or technology) holds antenna data or rules, so the figures
+  would have to be derived outside the kit's views, and `check_lef` still
+  rejects an antenna statement as not understood (doc/integration.rst, Not
+  established).
+- Mutant 8 of the default draw (a bypass clock gate's test enable stuck at 0)
+  survives. With `scan_en` high every clock gate passes the clock, but every
+  reader of a bypass register follows an access that reloads it, so no port
+  shows whether a gate passed the clock in an idle cycle, and the bench may
+  not reach inside the design (the mutants run on a flat netlist). Only a
+  netlist scan chain shows it, which scripts/scan_shift_sim.py covers
+  (doc/verification.rst).
+- The ECO adds 807 cells against the plan's estimate of about a hundred,
+  because the resynthesized training filter does not keep the nets of the
+  release 1.0 netlist (runs/eco1.rst). It reroutes 14,003 nets: those it
+  touches and those of every cell within 2 um of a new cell, since the
+  router computes pin access only for the nets that it routes.
+- A TABLE_OFF packet during MBIST is dropped, which no port shows, because
+  MBIST owns every bank and its exit reset zeroes TABLE_OFF.
+- The timing models carry no on-chip variation and take the late
+  clock-to-output as the early one, and have no `pg_pin` groups. The
+  margins that the core must add at each corner are in doc/integration.rst.
+- The SRAM has a typical-only timing view under a 10% derate, and its power
+  is the Liberty's. Figures that rest on it are estimates.
+- The integration trial routes 23 of the 1,005 signal pins and is no
+  sign-off of a top level.
 
 ## Use
 
