@@ -85,7 +85,9 @@ foreach line $lines {
   if {$line eq ""} continue
   switch -- [lindex $line 0] {
     net {
-      odb::dbNet_create $block [lindex $line 1]
+      if {[odb::dbNet_create $block [lindex $line 1]] eq "NULL"} {
+        error "eco1: net [lindex $line 1] of the patch exists already"
+      }
     }
     register {
       # every new register is a scan flop

@@ -35,15 +35,13 @@ def main():
     lines = [HEADER, "[frozen]", f"start = {quoted(arguments.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]']
     lines.append("except = [")
-    lines.append('  "FILLER*",')
-    lines.append('  "eco1_*",')
     for name in registers + removed + resized:
         lines.append(f"  {quoted(name)},")
     lines.append("]")
     lines.append('reason = "the ECO adds the TABLE_OFF register (one scan flop on each of seven chains, on the free-running clock) '
-                 'and its logic (cells named eco1_*), removes the gates of the start that the change left without loads, '
+                 'and its logic, removes the gates of the start that the change left without loads, '
                  'moves the clock leaf buffers of the new flops to SLVT, '
-                 'and takes out the fill to place the new cells, then fills again"')
+                 '"')
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco1_frozen: {len(added)} added ({len(registers)} registers), {len(removed)} removed, "

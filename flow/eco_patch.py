@@ -531,7 +531,16 @@ def main():
         if instance in old.instances:
             return {"old": old.instances[instance]["pins"][pin]}
         new_registers.setdefault(instance, new.instances[instance])
-        return {"new": new_net}
+        return {"new": register_net(new_net)}
+
+    # The outputs of new registers take names of the patch's own, because
+    # the new netlist's net names are taken by other nets in the old one.
+    register_nets = {}
+
+    def register_net(new_net):
+        if new_net not in register_nets:
+            register_nets[new_net] = f"{arguments.prefix}q_{len(register_nets) + 1}"
+        return register_nets[new_net]
 
     def make_resolver(reuse):
         """Builds a new net from the new netlist, down to nets that reuse maps."""
@@ -801,7 +810,7 @@ def main():
         pins = {}
         for pin, net in instance["pins"].items():
             if is_output(new, name, pin):
-                pins[pin] = {"new": net}
+                pins[pin] = {"new": register_net(net)}
             elif pin == "CLK":
                 pins[pin] = {"clock": net}
             else:
