@@ -36,11 +36,11 @@ $(ECO1)/synth/mdp.v: $(ECO1)/synth/inputs.sha
 
 # the patch: changed logic found by simulation against the release 1.0 netlist
 $(ECO1)/patch/inputs.sha: $(ECO1)/synth/mdp.v $(BUILD)/finish/mdp.v FORCE
-	$(call stamp,$(ECO1)/synth/mdp.v $(BUILD)/finish/mdp.v flow/eco_patch.py)
+	$(call stamp,$(ECO1)/synth/mdp.v $(BUILD)/finish/mdp.v flow/eco_patch.py flow/eco1.mk)
 
 $(ECO1)/patch/patch.json: $(ECO1)/patch/inputs.sha
 	@mkdir -p $(@D)
-	@$(PYTHON) flow/eco_patch.py --old $(BUILD)/finish/mdp.v --new $(ECO1)/synth/mdp.v \
+	@$(PYTHON) flow/eco_patch.py --exact --old $(BUILD)/finish/mdp.v --new $(ECO1)/synth/mdp.v \
 	  --liberty $(ECO1_LIBS) --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; rm -f $@; exit 1; }
 	@cat $(@D)/patch.log
 

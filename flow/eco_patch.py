@@ -17,10 +17,10 @@ import re
 import sys
 from collections import defaultdict
 
-PATTERNS = 4096
+PATTERNS = 16384
 # nets this close to a constant are never matched: a rare signal could be
 # taken for another one that the random values never raised
-RARE = 24
+RARE = 96
 
 
 # liberty
@@ -400,6 +400,8 @@ def main():
     parser.add_argument("--prefix", default="eco1_")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--exact", action="store_true",
+                        help="copy the whole new cone of every endpoint that a new register reaches")
     parser.add_argument("--inserted", nargs="*", default=["scan_out*"],
                         help="output ports that the layout adds or rewires")
     arguments = parser.parse_args()
@@ -592,216 +594,249 @@ def main():
 
         return resolve
 
-    added_registers = sorted(name for name in new.instances if new.is_cut(name) and name not in old.instances)
-    reconnect = []
-    control_resolve = make_resolver(signature_map(old_values))
-    resolve = control_resolve
-    # an endpoint whose new function is its old one gated by a new register
-    # or its next state takes one gate
-    controls = []
-    for name in added_registers:
-        for pin, net in new.instances[name]["pins"].items():
-            if is_output(new, name, pin) or pin not in ("D",):
-                if is_output(new, name, pin):
-                    controls.append((net, new_values[net]))
-                continue
-            controls.append((net, new_values[net]))
-    control_nets = {}
-    inverted_nets = {}
-
-    def control_net(net, inverted):
-        if net not in control_nets:
-            control_nets[net] = resolve(net)
-        if not inverted:
-            return control_nets[net]
-        if net not in inverted_nets:
-            counter[0] += 1
-            name = f"{arguments.prefix}inv_{counter[0]}"
-            inverted_nets[net] = {"new": f"{arguments.prefix}net_{counter[0]}"}
-            new_cells.append({"name": name, "master": "INVx1_ASAP7_75t_L", "pins": {"A": control_nets[net], "Y": inverted_nets[net]}})
-        return inverted_nets[net]
-
-    gated = {}
-
-    def gate(instance, pin, wanted):
-        old_net = old_endpoints[(instance, pin)]
-        old_value = old_values.get(old_net)
-        for net, value in controls:
-            for inverted in (False, True):
-                level = mask ^ value if inverted else value
-                for master, result in (("AND2x2_ASAP7_75t_L", old_value & level), ("OR2x2_ASAP7_75t_L", old_value | level)):
-                    if result != wanted:
-                        continue
-                    key = (old_net, net, inverted, master)
-                    if key not in gated:
-                        counter[0] += 1
-                        output = {"new": f"{arguments.prefix}net_{counter[0]}"}
-                        new_cells.append({"name": f"{arguments.prefix}gate_{counter[0]}", "master": master,
-                                          "pins": {"A": {"old": old_net}, "B": control_net(net, inverted), "Y": output}})
-                        gated[key] = output
-                    return gated[key]
-        return None
-
-    gated_keys = set()
-    for key in changed:
-        instance, pin = key
-        if instance == "<port>" or instance not in old.instances:
-            continue
-        target = gate(instance, pin, new_values.get(new_endpoints[key]))
-        if target is not None:
-            reconnect.append({"instance": instance, "pin": pin, "net": target})
-            gated_keys.add(key)
-    gate_cells = len(new_cells)
-
-    # substitution: an old net whose function the change alters is replaced,
-    # for those of its loads that lead only to changed endpoints, by the new
-    # function, so that the logic behind it keeps its gates
-    quiet_sources = dict(new_sources)
-    for name in added_registers:
-        for pin, net in new.instances[name]["pins"].items():
-            if is_output(new, name, pin):
-                quiet_sources[net] = mask if pin == "QN" else 0
-    new_order = topological_order(new)
-    quiet_values = simulate(new, quiet_sources, functions, mask, order=new_order)
-    old_order = topological_order(old)
-
-    endpoint_pins = {}
-    for key, net in old_endpoints.items():
-        if key[0] != "<port>":
-            endpoint_pins[key] = key in changed_set and key not in gated_keys
-    # old nets that lead to an endpoint that must not change
-    keeps = set()
-    for key, net in old_endpoints.items():
-        if (key not in changed_set or key in gated_keys) and key[1] not in ("SE", "SI"):
-            keeps.add(net)
-    for entry in new_cells:
-        for reference in entry["pins"].values():
-            if "old" in reference:
-                keeps.add(reference["old"])
-    old_outputs = {}
-    for owner in old_order:
-        old_outputs[owner] = [net for pin, net in old.instances[owner]["pins"].items() if is_output(old, owner, pin)]
-    for owner in reversed(old_order):
-        if any(net in keeps for net in old_outputs[owner]):
-            for pin, net in old.instances[owner]["pins"].items():
-                if not is_output(old, owner, pin):
-                    keeps.add(net)
-
-    def rewirable(load):
-        instance, pin = load
-        if instance == "<port>" or old.is_cut(instance):
-            return endpoint_pins.get(load, False)
-        return not any(net in keeps for net in old_outputs[instance])
-
-    base_map = signature_map(old_values)
-    all_by_value = defaultdict(list)
-    for net, value in old_values.items():
-        if net in base_map.values() or (net in old.driver and not net.startswith("1'b")):
-            all_by_value[value].append(net)
-    depth = {}
-    for owner in new_order:
-        level = 0
-        for pin, net in new.instances[owner]["pins"].items():
-            if not is_output(new, owner, pin):
-                level = max(level, depth.get(net, 0))
-        for pin, net in new.instances[owner]["pins"].items():
-            if is_output(new, owner, pin):
-                depth[net] = level + 1
-    altered = [net for net in depth if new_values.get(net) != quiet_values.get(net)]
-    altered.sort(key=lambda net: (depth[net], net))
-
-    overrides = {}
-    substitutions = []
-    current = old_values
-    batch_depth = None
-    pending = []
-
-    def flush():
-        nonlocal current
-        if pending:
-            current = simulate(old, old_sources, functions, mask, overrides=overrides, order=old_order)
-            pending.clear()
-
-    for net in altered:
-        if depth[net] != batch_depth:
-            flush()
-            batch_depth = depth[net]
-        ones = bin(quiet_values[net]).count("1")
-        if ones < RARE or ones > PATTERNS - RARE:
-            continue
-        # an old net may carry the altered net's quiet function, or its inverse
-        for inverted, wanted in ((False, quiet_values[net]), (True, mask ^ quiet_values[net])):
-            value = mask ^ new_values[net] if inverted else new_values[net]
-            for old_net in all_by_value.get(wanted, []):
-                if "clknet" in old_net or old_net in tie_nets:
+    def mend(changed, changed_set, added_registers):
+        reconnect = []
+        control_resolve = make_resolver(signature_map(old_values))
+        resolve = control_resolve
+        # an endpoint whose new function is its old one gated by a new register
+        # or its next state takes one gate
+        controls = []
+        for name in added_registers:
+            for pin, net in new.instances[name]["pins"].items():
+                if is_output(new, name, pin) or pin not in ("D",):
+                    if is_output(new, name, pin):
+                        controls.append((net, new_values[net]))
                     continue
-                if current.get(old_net) == value:
-                    continue
-                loads = [load for load in old.loads.get(old_net, [])
-                         if load not in overrides and rewirable(load)]
-                if not loads:
-                    continue
-                for load in loads:
-                    overrides[load] = value
-                substitutions.append((old_net, net, loads, inverted))
-                pending.append(old_net)
-    flush()
-
-    # the new functions are built from old nets that no substitution reaches
-    reached = set()
-    for load in overrides:
-        instance, pin = load
-        if instance != "<port>" and not old.is_cut(instance):
-            reached.update(old_outputs[instance])
-    for owner in old_order:
-        if any(net in reached for pin, net in old.instances[owner]["pins"].items() if not is_output(old, owner, pin)):
-            reached.update(old_outputs[owner])
-    untouched = set(old_values) - reached
-    resolve_substitute = make_resolver(signature_map(old_values, untouched))
-
-    before = len(new_cells)
-    substitution_record = []
-    inverses = {}
-    for old_net, net, loads, inverted in substitutions:
-        cells_before = len(new_cells)
-        target = resolve_substitute(net)
-        if inverted:
-            if net not in inverses:
+                controls.append((net, new_values[net]))
+        control_nets = {}
+        inverted_nets = {}
+    
+        def control_net(net, inverted):
+            if net not in control_nets:
+                control_nets[net] = resolve(net)
+            if not inverted:
+                return control_nets[net]
+            if net not in inverted_nets:
                 counter[0] += 1
-                inverses[net] = {"new": f"{arguments.prefix}net_{counter[0]}"}
-                new_cells.append({"name": f"{arguments.prefix}inv_{counter[0]}", "master": "INVx1_ASAP7_75t_L",
-                                  "pins": {"A": target, "Y": inverses[net]}})
-            target = inverses[net]
-        substitution_record.append({"old": old_net, "new": net, "loads": len(loads), "cells": len(new_cells) - cells_before})
-        for instance, pin in loads:
-            reconnect.append({"instance": instance, "pin": pin, "net": target})
-
-    substitute_cells = len(new_cells) - before
-
-    # endpoints still wrong are rebuilt from the new netlist
-    resolve = make_resolver(signature_map(current))
-    rebuilt = 0
-
-
-    for key in changed:
-        if key in overrides or key in gated_keys:
-            continue
-        instance, pin = key
-        if instance != "<port>" and instance in old.instances:
-            if current.get(old_endpoints[key]) == new_values.get(new_endpoints[key]):
+                name = f"{arguments.prefix}inv_{counter[0]}"
+                inverted_nets[net] = {"new": f"{arguments.prefix}net_{counter[0]}"}
+                new_cells.append({"name": name, "master": "INVx1_ASAP7_75t_L", "pins": {"A": control_nets[net], "Y": inverted_nets[net]}})
+            return inverted_nets[net]
+    
+        gated = {}
+    
+        def gate(instance, pin, wanted):
+            old_net = old_endpoints[(instance, pin)]
+            old_value = old_values.get(old_net)
+            for net, value in controls:
+                for inverted in (False, True):
+                    level = mask ^ value if inverted else value
+                    for master, result in (("AND2x2_ASAP7_75t_L", old_value & level), ("OR2x2_ASAP7_75t_L", old_value | level)):
+                        if result != wanted:
+                            continue
+                        key = (old_net, net, inverted, master)
+                        if key not in gated:
+                            counter[0] += 1
+                            output = {"new": f"{arguments.prefix}net_{counter[0]}"}
+                            new_cells.append({"name": f"{arguments.prefix}gate_{counter[0]}", "master": master,
+                                              "pins": {"A": {"old": old_net}, "B": control_net(net, inverted), "Y": output}})
+                            gated[key] = output
+                        return gated[key]
+            return None
+    
+        gated_keys = set()
+        for key in changed:
+            instance, pin = key
+            if instance == "<port>" or instance not in old.instances:
                 continue
-        if instance != "<port>" and instance not in old.instances:
-            continue
-        target = resolve(new_endpoints[key])
-        rebuilt += 1
-        reconnect.append({"instance": instance, "pin": pin, "net": target})
-    for key in changed:
-        if key[0] != "<port>" and key in overrides and overrides[key] != new_values.get(new_endpoints[key]):
-            raise ValueError(f"endpoint {key} was given the wrong function")
-    print(f"eco_patch: {len(substitutions)} substitutions on {len(overrides)} pins with {substitute_cells} cells, "
-          f"{len(gated_keys)} endpoints gated with {gate_cells} cells, "
-          f"{rebuilt} endpoints rebuilt with {len(new_cells) - before - substitute_cells} cells")
+            target = gate(instance, pin, new_values.get(new_endpoints[key]))
+            if target is not None:
+                reconnect.append({"instance": instance, "pin": pin, "net": target})
+                gated_keys.add(key)
+        gate_cells = len(new_cells)
+    
+        # substitution: an old net whose function the change alters is replaced,
+        # for those of its loads that lead only to changed endpoints, by the new
+        # function, so that the logic behind it keeps its gates
+        quiet_sources = dict(new_sources)
+        for name in added_registers:
+            for pin, net in new.instances[name]["pins"].items():
+                if is_output(new, name, pin):
+                    quiet_sources[net] = mask if pin == "QN" else 0
+        new_order = topological_order(new)
+        quiet_values = simulate(new, quiet_sources, functions, mask, order=new_order)
+        old_order = topological_order(old)
+    
+        endpoint_pins = {}
+        for key, net in old_endpoints.items():
+            if key[0] != "<port>":
+                endpoint_pins[key] = key in changed_set and key not in gated_keys
+        # old nets that lead to an endpoint that must not change
+        keeps = set()
+        for key, net in old_endpoints.items():
+            if (key not in changed_set or key in gated_keys) and key[1] not in ("SE", "SI"):
+                keeps.add(net)
+        for entry in new_cells:
+            for reference in entry["pins"].values():
+                if "old" in reference:
+                    keeps.add(reference["old"])
+        old_outputs = {}
+        for owner in old_order:
+            old_outputs[owner] = [net for pin, net in old.instances[owner]["pins"].items() if is_output(old, owner, pin)]
+        for owner in reversed(old_order):
+            if any(net in keeps for net in old_outputs[owner]):
+                for pin, net in old.instances[owner]["pins"].items():
+                    if not is_output(old, owner, pin):
+                        keeps.add(net)
+    
+        def rewirable(load):
+            instance, pin = load
+            if instance == "<port>" or old.is_cut(instance):
+                return endpoint_pins.get(load, False)
+            return not any(net in keeps for net in old_outputs[instance])
+    
+        base_map = signature_map(old_values)
+        all_by_value = defaultdict(list)
+        for net, value in old_values.items():
+            if net in base_map.values() or (net in old.driver and not net.startswith("1'b")):
+                all_by_value[value].append(net)
+        depth = {}
+        for owner in new_order:
+            level = 0
+            for pin, net in new.instances[owner]["pins"].items():
+                if not is_output(new, owner, pin):
+                    level = max(level, depth.get(net, 0))
+            for pin, net in new.instances[owner]["pins"].items():
+                if is_output(new, owner, pin):
+                    depth[net] = level + 1
+        altered = [net for net in depth if new_values.get(net) != quiet_values.get(net)]
+        altered.sort(key=lambda net: (depth[net], net))
+    
+        overrides = {}
+        substitutions = []
+        current = old_values
+        batch_depth = None
+        pending = []
+    
+        def flush():
+            nonlocal current
+            if pending:
+                current = simulate(old, old_sources, functions, mask, overrides=overrides, order=old_order)
+                pending.clear()
+    
+        for net in altered:
+            if depth[net] != batch_depth:
+                flush()
+                batch_depth = depth[net]
+            ones = bin(quiet_values[net]).count("1")
+            if ones < RARE or ones > PATTERNS - RARE:
+                continue
+            # an old net may carry the altered net's quiet function, or its inverse
+            for inverted, wanted in ((False, quiet_values[net]), (True, mask ^ quiet_values[net])):
+                value = mask ^ new_values[net] if inverted else new_values[net]
+                for old_net in all_by_value.get(wanted, []):
+                    if "clknet" in old_net or old_net in tie_nets:
+                        continue
+                    if current.get(old_net) == value:
+                        continue
+                    loads = [load for load in old.loads.get(old_net, [])
+                             if load not in overrides and rewirable(load)]
+                    if not loads:
+                        continue
+                    for load in loads:
+                        overrides[load] = value
+                    substitutions.append((old_net, net, loads, inverted))
+                    pending.append(old_net)
+        flush()
+    
+        # the new functions are built from old nets that no substitution reaches
+        reached = set()
+        for load in overrides:
+            instance, pin = load
+            if instance != "<port>" and not old.is_cut(instance):
+                reached.update(old_outputs[instance])
+        for owner in old_order:
+            if any(net in reached for pin, net in old.instances[owner]["pins"].items() if not is_output(old, owner, pin)):
+                reached.update(old_outputs[owner])
+        untouched = set(old_values) - reached
+        resolve_substitute = make_resolver(signature_map(old_values, untouched))
+    
+        before = len(new_cells)
+        substitution_record = []
+        inverses = {}
+        for old_net, net, loads, inverted in substitutions:
+            cells_before = len(new_cells)
+            target = resolve_substitute(net)
+            if inverted:
+                if net not in inverses:
+                    counter[0] += 1
+                    inverses[net] = {"new": f"{arguments.prefix}net_{counter[0]}"}
+                    new_cells.append({"name": f"{arguments.prefix}inv_{counter[0]}", "master": "INVx1_ASAP7_75t_L",
+                                      "pins": {"A": target, "Y": inverses[net]}})
+                target = inverses[net]
+            substitution_record.append({"old": old_net, "new": net, "loads": len(loads), "cells": len(new_cells) - cells_before})
+            for instance, pin in loads:
+                reconnect.append({"instance": instance, "pin": pin, "net": target})
+    
+        substitute_cells = len(new_cells) - before
+    
+        # endpoints still wrong are rebuilt from the new netlist
+        resolve = make_resolver(signature_map(current))
+        rebuilt = 0
+    
+    
+        for key in changed:
+            if key in overrides or key in gated_keys:
+                continue
+            instance, pin = key
+            if instance != "<port>" and instance in old.instances:
+                if current.get(old_endpoints[key]) == new_values.get(new_endpoints[key]):
+                    continue
+            if instance != "<port>" and instance not in old.instances:
+                continue
+            target = resolve(new_endpoints[key])
+            rebuilt += 1
+            reconnect.append({"instance": instance, "pin": pin, "net": target})
+        for key in changed:
+            if key[0] != "<port>" and key in overrides and overrides[key] != new_values.get(new_endpoints[key]):
+                raise ValueError(f"endpoint {key} was given the wrong function")
+        print(f"eco_patch: {len(substitutions)} substitutions on {len(overrides)} pins with {substitute_cells} cells, "
+              f"{len(gated_keys)} endpoints gated with {gate_cells} cells, "
+              f"{rebuilt} endpoints rebuilt with {len(new_cells) - before - substitute_cells} cells")
+        return reconnect, resolve, substitution_record
 
+    added_registers = sorted(name for name in new.instances if new.is_cut(name) and name not in old.instances)
+    if arguments.exact:
+        # every endpoint whose cone a new register reaches, and every one
+        # whose function changed, takes the new netlist's whole cone
+        sources = set()
+        for name in added_registers:
+            for pin, net in new.instances[name]["pins"].items():
+                if is_output(new, name, pin):
+                    sources.add(net)
+        reached_new = set(sources)
+        for owner in topological_order(new):
+            instance = new.instances[owner]
+            if any(net in reached_new for pin, net in instance["pins"].items() if not is_output(new, owner, pin)):
+                for pin, net in instance["pins"].items():
+                    if is_output(new, owner, pin):
+                        reached_new.add(net)
+        copy = make_resolver({})
+        reconnect = []
+        exact_keys = [key for key, net in sorted(new_endpoints.items())
+                      if key[0] != "<port>" and key[0] in old.instances and key[1] not in ("SE", "SI")
+                      and (net in reached_new or key in changed_set)]
+        for key in exact_keys:
+            reconnect.append({"instance": key[0], "pin": key[1], "net": copy(new_endpoints[key])})
+        for key in changed:
+            if key[0] == "<port>":
+                raise ValueError(f"output {key[1]} changed")
+        changed = exact_keys + [key for key in changed if key[0] not in old.instances]
+        resolve = copy
+        substitution_record = []
+        print(f"eco_patch: exact, {len(exact_keys)} endpoints take their whole new cone")
+    else:
+        reconnect, resolve, substitution_record = mend(changed, changed_set, added_registers)
     registers = []
     while new_registers:
         name, instance = new_registers.popitem()
