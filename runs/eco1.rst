@@ -11,47 +11,75 @@ a copy under build/eco1/src. The stages are ``make eco1-src``,
 Finding the patch
 =================
 
-No tool computes a functional patch, so flow/eco_patch.py compares the
-release 1.0 netlist with the resynthesized patched RTL by simulation. Both
-netlists are evaluated on 4,096 random values at the same cut points (ports,
-register outputs by name, macro outputs by instance), and each endpoint
-(register, clock gate and macro input, output port) whose function changed
-is mended in three ways, cheapest first:
+No tool computes a functional patch. flow/eco_patch.py reads the release
+1.0 netlist and the resynthesized patched RTL, matches registers, ports and
+macros by name, and evaluates both netlists on random values at those cut
+points, so that every net gets a signature.
 
-#. An endpoint whose new function is its old one gated by a new register or
-   its next state takes one AND or OR gate.
-#. An old net whose function the change alters, as the values with every
-   TABLE_OFF bit at zero show, is replaced by the new function for those of
-   its loads that lead only to changed endpoints, so the logic behind it
-   keeps its gates.
-#. What remains is rebuilt from the new netlist, down to nets that the old
-   netlist already carries.
+The flow runs it with ``--exact``: every endpoint (register, clock gate or
+macro input) whose cone in the new netlist a TABLE_OFF register reaches, or
+whose signature changed, is driven by a copy of its whole new cone, down to
+the registers, ports and macros of release 1.0. Gates of the start that are
+then left without loads are removed. The patch is right by construction
+wherever the registers of both netlists correspond by name::
 
-Nets that the random values leave within 24 of a constant are never taken
-as equal to another net. The proof that the result is right is sign-off's
-``equiv`` check of the final netlist against the resynthesized RTL.
+    eco_patch: exact, 1101 endpoints take their whole new cone
+    eco_patch: 1115 endpoints changed, 7 new registers, 3402 new cells, 0 endpoints missing in the old netlist, 0 old registers absent from the new netlist
+    eco1: 3409 cells added, 7 of them registers, 1101 endpoints moved
+    eco1: 2636 cells of the start left without loads and removed, and 0 patch cells that nothing reads
 
-The first form of the RTL change gave a patch of 2,727 cells. Most of it
-came from the table side: the lookup mask changed each bank's address
-multiplexer, and so the bypass register's input of every bank, whose
-exclusive-OR logic was then rebuilt. The change was written again so that
-the address keeps its release 1.0 function and only the chip enable, the
-read bits and the lane priority see TABLE_OFF, and so that the aging sweep
-of a table is stopped from the next value of TABLE_OFF instead of waiting
-on it. That gave 1,248 cells, and the three steps above then took the patch
-to 804 cells::
+On the placed patch (the database that flow/eco1.tcl writes before detailed
+routing), ``signoff run signoff/mdp_eco1.toml --only equiv,structure``
+passed::
 
-    eco_patch: 98 substitutions on 513 pins with 403 cells, 153 endpoints gated with 207 cells, 17 endpoints rebuilt with 180 cells
-    eco_patch: 918 endpoints changed, 7 new registers, 804 new cells, 0 endpoints missing in the old netlist, 0 old registers absent from the new netlist
+    PASS  structure    7 of 7 items passed, 18 s
+    PASS  equiv        6 of 6 items passed, 25 s
 
-The plan estimated about a hundred cells. The rest comes from the training
-filter: a violation without a provider that passes while T0 is off (E1)
-changes which messages enter the queue, and the queue's write multiplexers,
-whose select the release 1.0 netlist does not carry as a net of its own,
-are rebuilt for all 142 bits of an entry. A variant that trained such a
-violation as if T0 had provided kept the queue's logic but gave 1,094
-cells, because the record fields that it substituted were not nets of the
-old netlist either.
+The routed layout of this patch was not built in this session, so no
+sign-off of it, no timing and no own script on it exists yet. That is listed
+in signoff/pending.
+
+Smaller patches that failed
+---------------------------
+
+The first patches reused the nets of release 1.0 wherever a signature
+matched: an endpoint gated by a new register took one gate, an old net that
+the change alters was replaced for the loads that lead only to changed
+endpoints, and the rest was rebuilt from the new netlist. The first form of
+the RTL change gave 2,727 cells. Written again, so that each bank's address
+keeps its release 1.0 function and the aging sweep stops on the next value
+of TABLE_OFF, it gave 804 cells, against the plan's estimate of about a
+hundred. The sign-off command proved neither equivalent:
+
+.. list-table:: Patches and their equivalence
+   :header-rows: 1
+
+   * - Patch
+     - Cells added
+     - equiv on the layout
+     - Cause
+   * - signatures, 4,096 values
+     - 811
+     - 1,588 registers, 5 outputs and 14 macro inputs differ, 7 nets with
+       two drivers
+     - the TABLE_OFF flops' output nets kept the new netlist's names
+       (``_02111_`` and on), which the release 1.0 netlist gives to other
+       nets, so each flop was joined to an existing net
+   * - the same, with own net names
+     - 811
+     - 840 registers differ (placed patch)
+     - random values miss changes and coincidences: 918 changed endpoints
+       were found at 4,096 values and 1,036 at 16,384, and the patch checked
+       against the new netlist with another seed differed at 74 endpoints
+   * - exact cones
+     - 3,409
+     - equiv passes (placed patch)
+     -
+
+A signature match is no proof, and the first two patches were laid out and
+routed before the proof was run on the placed patch. The exact patch costs
+four times the cells, and its goal in signoff/mdp_eco1.toml is the patch as
+computed before layout (3,409 cells, at most 3,500).
 
 Layout
 ======
@@ -77,3 +105,21 @@ routes, so an untouched net that it later rips up can have none. The padding
 around new cells did not help. The nets of every cell within 2 um of a new
 cell are now routed again too, and a stop on DRT-1231 takes up the nets
 around the named pin and routes again, twice at most.
+
+Results of the routed attempts
+------------------------------
+
+The routed layouts were those of the 811-cell patches, which were not
+equivalent, so only their layout figures say anything. With the nets beside
+the new cells routed again, the route of the placed patch took 57 min at
+eight threads and ended clean (``eco1: 0 router violations``), and the
+start's worst setup path kept its 15 cells. The first ``make
+clock-reports`` on that layout measured 60.3 ps at TT at the clock pin of
+the T0 bit of TABLE_OFF, in shift and capture, against the 60 ps limit,
+since its leaf drives one more sink. flow/eco1_finish.tcl moves the seven
+leaf buffers that took a new flop to their SLVT twins, with the same
+footprint and pins, and a trial finish then measured 58.9 ps there.
+
+Not run: the routed layout of the exact patch, its sign-off in every mode
+and corner, the views of release 1.1, the own scripts on the ECO's final
+netlist, and the whole ``make signoff`` of release 1.1 from a clean clone.

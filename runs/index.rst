@@ -164,6 +164,42 @@ runs that decided something follow the table.
      - 0 (48,802 stock markers)
      - 4,637.0
      - 31,847 placed
+   * - release 1.0 stages in a clean clone of commit 42cfb9d (release 1.1 work)
+     - finish, database equal byte for byte to release 1.0's; ECO stage stopped
+     - +77.5 / +77.5, capture +77.5 (--only lock,timing,crossings on the equal layout)
+     - 0
+     - +3.0 at FF
+     - 0
+     - not run
+     - 4,637.0
+     - 31,847 placed
+   * - ECO, 811-cell signature patch, commit 26a6903 (routed)
+     - ECO routed and finished, equiv FAIL (1,588 registers)
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - 0 router violations
+     - n/a
+     - 811 added, 676 removed
+   * - ECO, 811-cell patch with own net names, commit 8ffaa26 (placed)
+     - patch placed, equiv FAIL (840 registers); run stopped
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - not run
+     - n/a
+     - 811 added, 676 removed
+   * - ECO, exact patch, commit e727207 (placed)
+     - patch placed, equiv and structure PASS; not routed
+     - not timed
+     - not timed
+     - not timed
+     - n/a
+     - not run
+     - n/a
+     - 3,409 added, 2,636 removed
 
 Records
 =======
@@ -182,3 +218,4 @@ Records
    views
    release
    integration
+   eco1

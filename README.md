@@ -8,7 +8,7 @@ branch history, and it learns from ordering violations and commit
 confirmations. Fourteen 256x32 macros hold the tables. The block has its own
 power grid to M9, eight scan chains, clock gating and a March C- memory test.
 
-![Release layout, M3 and M4](runs/layout.png)
+![Release 1.0 layout, M3 and M4](runs/layout.png)
 
 ## Release 1.1
 
@@ -19,11 +19,53 @@ field keeps predicting from the tables that remain (doc/interface.rst,
 section Table disable). It also adds sign-off mode `capture`, stand-alone
 hand-off constraints and an integration trial of the views.
 
-RELEASE_STATUS
+Release 1.1 is not signed off. What has landed:
+
+- the specification of TABLE_OFF and its review (doc/interface.rst,
+  doc/design_review.rst E1 to E12), and the RTL, model and testbench
+  changes as patches in eco/. `signoff run signoff/mdp_eco1.toml --only
+  lock,design,bench,coverage,mutants` passes on the patched sources, with
+  the new run `test=tableoff`;
+- the ECO stages on the routed release 1.0 database. Their patch copies the
+  whole new cone of each endpoint that TABLE_OFF reaches, 3,409 cells, and
+  on the placed patch `signoff run --only equiv,structure` passes;
+- mode `capture` in both configurations. On the release 1.0 layout
+  `signoff run signoff/mdp.toml --only lock,timing,crossings` passes in
+  every mode, capture included (setup +77.5 ps, hold +3.0 ps at FF);
+- stand-alone hand-off constraints, checked by `make check-views`, and the
+  integration trial (`make integration`, runs/integration.rst).
+
+The routed layout of the exact patch, its sign-off, the views of release
+1.1, the own scripts on its netlist and the release run were not done.
+Two earlier, smaller patches were routed clean but were not equivalent
+(runs/eco1.rst). Each open check stands in signoff/pending. The committed
+views are still those of release 1.0.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from the runs named in each row. Release 1.0 figures are
+those of its release run (runs/release.rst) unless the row says otherwise.
+
+| Target | Specification | Result | Run |
+|---|---|---|---|
+| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps func, mbist and capture, +441 ps shift; 1.1: not routed | 1.0 layout, `signoff run --only lock,timing,crossings` (release 1.1 commits) |
+| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF in every mode, capture included | the same run |
+| uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | the same run |
+| lookups accepted | 2 per cycle | 2.0 in both releases | bench `test=workload` |
+| prediction latency | at most 6 cycles | 4 in both releases | bench `test=workload` |
+| TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL | `signoff run signoff/mdp_eco1.toml --only lock,design,bench,coverage,mutants` |
+| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv 6 of 6 and structure 7 of 7 on the placed patch; not run on a routed one | runs/eco1.rst |
+| ECO size | plan: about 100 cells | 3,409 cells added, 2,636 removed (exact patch, placed) | runs/eco1.rst |
+| scan (release 1.1) | one new flop on each of seven chains | 731 or 732 flops a chain on the placed patch | flow/eco1.tcl log |
+| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861 | scripts/vt_share.py, release 1.0 |
+| outline | frozen die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2, in both releases | sign-off goal, scripts/check_floorplan.tcl |
+| routing layers | signals M1 to M7 | 1.0: M2 to M7 used, none on M8 or M9 | release 1.0 |
+| static IR drop | 3% at 1.25 x peak | 1.0: own map 0.92% VDD and 0.90% VSS; sign-off 0.93% VDD at peak (limit 2.4%) | release 1.0 |
+| DRC and LVS | no error beyond a stock block's | 1.0: clean (48,802 stock markers in 18 rules) | release 1.0 |
+| MBIST | all macros | 1.0: 2,561 cycles, a stuck bit in each macro flags its own | release 1.0 |
+| mutants caught | 85% of 30, 70% of 20 | 1.0 and 1.1 sources: 29 of 30, 20 of 20 | `make ci` |
+| coverage | 90% lines and branches | 100% and 100% in both | `make ci` |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0 views; plain SDC for every mode and corner, checked | `make views check-views` on the release 1.0 build |
 
 ## Release 1.0
 
@@ -50,11 +92,19 @@ with mode `capture` too. The outline is a die of 184.464 x 95.040 um
   not reach inside the design (the mutants run on a flat netlist). Only a
   netlist scan chain shows it, which scripts/scan_shift_sim.py covers
   (doc/verification.rst).
-- The ECO adds 807 cells against the plan's estimate of about a hundred,
-  because the resynthesized training filter does not keep the nets of the
-  release 1.0 netlist (runs/eco1.rst). It reroutes 14,003 nets: those it
-  touches and those of every cell within 2 um of a new cell, since the
-  router computes pin access only for the nets that it routes.
+- The ECO's exact patch adds 3,409 cells against the plan's estimate of
+  about a hundred. Smaller patches that reused release 1.0 nets by random
+  signatures were not equivalent (runs/eco1.rst). The routed ECO reroutes
+  the nets of every cell within 2 um of a new cell too, since the router
+  computes pin access only for the nets that it routes (14,003 nets on the
+  routed 811-cell attempt).
+- The routed layout of the exact patch, its sign-off, the release 1.1 views
+  and the own scripts on the ECO's netlist are still to be done
+  (signoff/pending).
+- The whole sign-off of release 1.0 with mode `capture` ran as `--only
+  lock,timing,crossings` on its layout; the clean-clone `make signoff` of
+  this release rebuilt the release 1.0 database byte for byte but stopped
+  in the ECO stage before its sign-off runs.
 - A TABLE_OFF packet during MBIST is dropped, which no port shows, because
   MBIST owns every bank and its exit reset zeroes TABLE_OFF.
 - The timing models carry no on-chip variation and take the late
