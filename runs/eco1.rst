@@ -1,6 +1,6 @@
-========================
+==========================
 Release 1.1 ECO: TABLE_OFF
-========================
+==========================
 
 Release 1.1 is the routed database of release 1.0 (build/finish/final.odb)
 with configuration register TABLE_OFF added as a functional ECO. The RTL,
