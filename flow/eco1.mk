@@ -4,6 +4,9 @@
 ECO1 = $(BUILD)/eco1
 ECO1_DESIGN = designs/mdp_eco1.json
 ECO1_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
+# the ECO's detailed route reroutes about 18,000 nets; its thread count is
+# pinned like ROUTE_THREADS, since the router's result depends on it
+ECO1_ROUTE_THREADS ?= 12
 eco1_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 ECO1_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group))) $(ASAP7)/lib/NLDM/fakeram7_256x32.lib
 
@@ -51,7 +54,7 @@ $(ECO1)/route/inputs.sha: $(ECO1)/patch/patch.json $(BUILD)/finish/final.odb FOR
 
 $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
 	$(call run_stage,eco1,ECO_DIR=$(ECO1)/route ECO_LOG=$(ECO1)/route/eco1.log ECO_PATCH=$(ECO1)/patch/patch.tcl.txt ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
-	  BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco1.tcl)
+	  BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -exit -no_init -threads $(ECO1_ROUTE_THREADS) flow/eco1.tcl)
 
 # fill, final database, netlist and parasitics
 $(ECO1)/finish/inputs.sha: $(ECO1)/route/routed.odb FORCE

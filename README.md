@@ -141,7 +141,8 @@ cell lists. Other targets are `gds`, `clock-reports` and `ir` (with
 `check-views`, `check-views-bad`, `integration` and `integration-bad`,
 `pin-table` and `picture`. Every stage saves a database under `build/` and
 reruns only when the content of its inputs changes. `THREADS` (default 4)
-and `ROUTE_THREADS` (default 8) pin the thread counts.
+`ROUTE_THREADS` (default 8) and `ECO1_ROUTE_THREADS` (default 12, the
+ECO's detailed route) pin the thread counts.
 
 ## Tools
 
