@@ -43,7 +43,6 @@ foreach inst [$block getInsts] {
   dict set start_cells [$inst getName] 1
 }
 set scan_master [$db findMaster $scan_flop]
-set scan_enable [[$block findBTerm scan_en] getNet]
 set touched [dict create]
 set added {}
 set registers {}
@@ -361,11 +360,12 @@ foreach flop $registers {
     error "eco1: [$member getName] has $moved scan successors"
   }
   [$flop findITerm SI] connect $member_net
-  [$flop findITerm SE] connect $scan_enable
-  # the clock leaf of the chain neighbour
+  # the scan enable and the clock leaf of the chain neighbour
+  set enable_net [[$member findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable_net
   set clock_net [[$member findITerm CLK] getNet]
   [$flop findITerm CLK] connect $clock_net
-  foreach net [list $member_net $flop_net $clock_net $scan_enable] {
+  foreach net [list $member_net $flop_net $clock_net $enable_net] {
     dict set touched [$net getName] $net
   }
   lset lengths $chain [expr {[lindex $lengths $chain] + 1}]
@@ -373,6 +373,92 @@ foreach flop $registers {
 }
 puts "eco1: chains of [join $lengths {, }] flops after the change"
 connect_supplies
+
+# timing repair of the patch
+# The patch comes from synthesis unsized. Only the nets that it touches may
+# be buffered, and only cells on those nets may change, to a master of the
+# same footprint, so that no start cell moves. Every mode's paths are repaired, so
+# the test controls lose their case analysis here.
+unset_case_analysis [get_ports {test_mode scan_en mbist_en}]
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set free_nets [dict create]
+foreach inst $added {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set free_nets [$net getName] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+foreach inst [$block getInsts] {
+  set free 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [dict exists $free_nets [$net getName]]} {
+      set free 1
+    }
+  }
+  if {!$free} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_design -slew_margin 30 -cap_margin 10 -match_cell_footprint
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -setup -setup_margin 60 -repair_tns 100 -match_cell_footprint
+unset_dont_use $delay_cells
+repair_timing -hold -hold_margin 2 -max_buffer_percent 10 -match_cell_footprint
+set_dont_use $delay_cells
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+set buffers {}
+set resized {}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend buffers $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName] && [dict exists $start_cells $name]} {
+    lappend resized $inst
+  }
+}
+set added [concat $added $buffers]
+puts "eco1: repair added [llength $buffers] buffers and resized [llength $resized] start cells within their footprint"
+report_worst_slack -max
+report_worst_slack -min
+
+# repair buffers legalized like the patch
+set status [dict create]
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $buffers $inst] >= 0} continue
+  dict set status [$inst getName] [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach inst $buffers {
+  dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst $buffers {
+  dpl::set_padding_inst $inst 0 0
+}
+dict for {name placement} $status {
+  [$block findInst $name] setPlacementStatus $placement
+}
+check_placement -verbose
 
 # The router computes pin access only for the pins of nets that it routes,
 # and stops (DRT-1231) when it later rips up an untouched net beside the new
@@ -429,6 +515,11 @@ foreach inst $added {
 close $handle
 set handle [open $eco/cells_removed.txt w]
 puts $handle [join $removed "\n"]
+close $handle
+set handle [open $eco/cells_resized.txt w]
+foreach inst $resized {
+  puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
 close $handle
 
 write_db $eco/patched.odb

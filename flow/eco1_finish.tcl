@@ -21,6 +21,11 @@ while {[gets $handle line] >= 0} {
   }
 }
 close $handle
+# the list of resized cells holds the timing repair's as well
+set handle [open $eco/route/cells_resized.txt]
+set repaired [split [string trim [read $handle]] "\n"]
+close $handle
+set resized [lsort -unique [concat [lsearch -all -inline -not -exact $repaired ""] $resized]]
 file mkdir $eco/finish
 set handle [open $eco/finish/cells_resized.txt w]
 puts -nonewline $handle [join $resized "\n"]
