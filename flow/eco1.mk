@@ -10,12 +10,13 @@ ECO1_ROUTE_THREADS ?= 12
 eco1_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
 ECO1_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group))) $(ASAP7)/lib/NLDM/fakeram7_256x32.lib
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-finish eco1-gds
+.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-timing eco1-finish eco1-gds
 
 eco1-src: $(ECO1)/src/applied
 eco1-synth: $(ECO1)/synth/mdp.v
 eco1-patch: $(ECO1)/patch/patch.json
 eco1: $(ECO1)/route/routed.odb
+eco1-timing: $(ECO1)/timing/swaps.txt
 eco1-finish: $(ECO1)/finish/final.odb $(ECO1)/finish/final.gds
 
 # patched copies of the release 1.0 sources
@@ -56,9 +57,16 @@ $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
 	$(call run_stage,eco1,ECO_DIR=$(ECO1)/route ECO_LOG=$(ECO1)/route/eco1.log ECO_PATCH=$(ECO1)/patch/patch.tcl.txt ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
 	  BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -exit -no_init -threads $(ECO1_ROUTE_THREADS) flow/eco1.tcl)
 
+# threshold swaps for the last timing misses, on extracted parasitics
+$(ECO1)/timing/inputs.sha: $(ECO1)/route/routed.odb FORCE
+	$(call stamp,$< $(FLOW_COMMON) constraints/mdp_flow.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_timing.tcl)
+
+$(ECO1)/timing/swaps.txt: $(ECO1)/timing/inputs.sha
+	$(call run_stage,timing,ECO_DIR=$(ECO1) $(OPENROAD) flow/eco1_timing.tcl)
+
 # fill, final database, netlist and parasitics
-$(ECO1)/finish/inputs.sha: $(ECO1)/route/routed.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/eco1_finish.tcl)
+$(ECO1)/finish/inputs.sha: $(ECO1)/route/routed.odb $(ECO1)/timing/swaps.txt FORCE
+	$(call stamp,$< $(ECO1)/timing/swaps.txt $(FLOW_COMMON) flow/eco1_finish.tcl)
 
 $(ECO1)/finish/final.odb: $(ECO1)/finish/inputs.sha
 	$(call run_stage,finish,ECO_DIR=$(ECO1) $(OPENROAD) flow/eco1_finish.tcl)
