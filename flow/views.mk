@@ -6,7 +6,8 @@ VIEW_SRC ?= $(BUILD)/finish
 VIEW_SOURCES ?= $(BUILD)/pdn/sources.toml
 VIEW_DB = $(VIEW_SRC)/final.odb
 VIEWS ?= $(BUILD)/views
-VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SOURCES=$(VIEW_SOURCES) VIEWS_DIR=$(VIEWS)
+CELL_ANTENNA = $(VIEWS)/cell_antenna.tsv
+VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SOURCES=$(VIEW_SOURCES) VIEWS_DIR=$(VIEWS) CELL_ANTENNA=$(CELL_ANTENNA)
 
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
@@ -56,9 +57,14 @@ $(VIEWS)/mdp.gds: $(VIEW_SRC)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
+# gate and diffusion area of every cell pin, from the kit's cell layouts
+$(CELL_ANTENNA): flow/cell_antenna.py $(CELL_GDS)
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) flow/cell_antenna.py --output $@ $(CELL_GDS)
+
 # abstract and netlist
-$(VIEWS)/abstract.sha: $(VIEW_DB) FORCE
-	$(call stamp,$< $(VIEW_SOURCES) $(FLOW_COMMON) flow/views_abstract.tcl)
+$(VIEWS)/abstract.sha: $(VIEW_DB) $(CELL_ANTENNA) FORCE
+	$(call stamp,$< $(VIEW_SOURCES) $(CELL_ANTENNA) $(FLOW_COMMON) flow/views_abstract.tcl)
 
 $(VIEWS)/mdp.lef: $(VIEWS)/abstract.sha
 	$(call run_view,abstract,$(VIEW_ENV) $(OPENROAD) flow/views_abstract.tcl)
@@ -113,7 +119,7 @@ $(VIEWS)/model_compare.txt: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdp_func_$
 
 # the abstract against the final database, and the constraints
 check-views: $(VIEWS)/mdp.lef check-views-sdc
-	@LEF=$< FINAL_DB=$(VIEW_DB) SOURCES=$(VIEW_SOURCES) $(OPENROAD) scripts/check_lef.tcl > $(VIEWS)/check_lef.log 2>&1; \
+	@LEF=$< FINAL_DB=$(VIEW_DB) SOURCES=$(VIEW_SOURCES) CELL_ANTENNA=$(CELL_ANTENNA) $(OPENROAD) scripts/check_lef.tcl > $(VIEWS)/check_lef.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|check_lef)' $(VIEWS)/check_lef.log; exit $$status
 
 # each file in a fresh session on the netlist, where it must time every port
@@ -128,15 +134,15 @@ check-views-sdc: $(VIEWS)/mdp.v $(VIEW_CONSTRAINTS)
 	done; exit $$status
 
 # the checks must catch a pin on the wrong edge, a dropped pin, a statement
-# that the LEF check does not read, a missing abstract, and constraints that
-# source the sign-off helper, name a port that does not exist, move a port
-# delay or are missing
+# that the LEF check does not read, a wrong and a missing antenna figure, a
+# missing abstract, and constraints that source the sign-off helper, name a
+# port that does not exist, move a port delay or are missing
 check-views-bad: $(VIEWS)/mdp.lef $(VIEWS)/sdc/mdp_func_ss.sdc
 	@mkdir -p $(VIEWS)/bad
 	@rm -f $(VIEWS)/bad/missing.lef $(VIEWS)/bad/missing.sdc
 	@tclsh tests/cases/lef_bad.tcl $< $(VIEWS)/bad
-	@for case in moved_dropped unread_line missing; do \
-	  if LEF=$(VIEWS)/bad/$$case.lef FINAL_DB=$(VIEW_DB) SOURCES=$(VIEW_SOURCES) $(OPENROAD) scripts/check_lef.tcl > $(VIEWS)/bad/$$case.log 2>&1; then \
+	@for case in moved_dropped unread_line antenna missing; do \
+	  if LEF=$(VIEWS)/bad/$$case.lef FINAL_DB=$(VIEW_DB) SOURCES=$(VIEW_SOURCES) CELL_ANTENNA=$(CELL_ANTENNA) $(OPENROAD) scripts/check_lef.tcl > $(VIEWS)/bad/$$case.log 2>&1; then \
 	    echo "check-views-bad: the $$case abstract passed"; exit 1; fi; \
 	  grep -h '^FAIL' $(VIEWS)/bad/$$case.log; done
 	@tclsh tests/cases/sdc_bad.tcl $(VIEWS)/sdc/mdp_func_ss.sdc $(VIEWS)/bad
@@ -146,7 +152,8 @@ check-views-bad: $(VIEWS)/mdp.lef $(VIEWS)/sdc/mdp_func_ss.sdc
 	    echo "check-views-bad: the $$case constraints passed"; exit 1; fi; \
 	  grep -h '^FAIL' $(VIEWS)/bad/sdc_$$case.log | head -n 6; done
 	@for expected in 'moved_dropped:pin lkp0_valid is on the south edge' 'moved_dropped:pin pred1_hit is missing' \
-	  'unread_line:is not understood in state pin' 'missing:missing.lef is missing' \
+	  'unread_line:is not understood in state pin: ANTENNAPARTIALMETALAREA' 'unread_line:is not understood in state pin: ANTENNAGATEAREA' \
+	  'antenna:pin lkp0_valid has ANTENNAGATEAREA' 'antenna:pin pred0_valid has no ANTENNADIFFAREA' 'missing:missing.lef is missing' \
 	  'sdc_sourced:sources a file' 'sdc_sourced:uses a Tcl variable' 'sdc_sourced:names sdc.tcl' 'sdc_sourced:is no SDC command' \
 	  'sdc_unmatched:port .lookup\*. not found' 'sdc_shifted:port trn0_valid: setup slack' 'sdc_missing:missing.sdc is missing'; do \
 	  grep -q "$${expected#*:}" $(VIEWS)/bad/$${expected%%:*}.log || { echo "check-views-bad: missed '$${expected#*:}'"; exit 1; }; done

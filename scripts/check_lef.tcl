@@ -13,7 +13,7 @@ proc verdict {} {
   puts "check_lef: $::env(LEF) matches $::env(FINAL_DB)"
 }
 
-foreach variable {LEF FINAL_DB SOURCES} {
+foreach variable {LEF FINAL_DB SOURCES CELL_ANTENNA} {
   if {![info exists ::env($variable)] || ![file readable $::env($variable)]} {
     fault "[expr {[info exists ::env($variable)] ? $::env($variable) : $variable}] is missing"
   }
@@ -59,7 +59,7 @@ while {[gets $handle line] >= 0} {
         if {[dict exists $lef_pins $pin]} {
           fault "pin $pin is given twice, at line $number"
         }
-        dict set lef_pins $pin {direction "" use "" shapes {}}
+        dict set lef_pins $pin {direction "" use "" shapes {} antenna {}}
         set state pin
       } elseif {[join $words] eq "OBS"} {
         set layer ""
@@ -75,6 +75,11 @@ while {[gets $handle line] >= 0} {
         dict set lef_pins $pin direction $direction
       } elseif {[regexp {^USE (SIGNAL|CLOCK|POWER|GROUND) ;$} [join $words] -> use]} {
         dict set lef_pins $pin use $use
+      } elseif {[regexp {^(ANTENNAGATEAREA|ANTENNADIFFAREA) (\d+\.\d+) ;$} [join $words] -> kind area]} {
+        if {[dict exists $lef_pins $pin antenna $kind]} {
+          fault "pin $pin gives $kind twice, again at line $number"
+        }
+        dict set lef_pins $pin antenna $kind $area
       } elseif {[join $words] eq "PORT"} {
         set layer ""
         set state port
@@ -215,6 +220,80 @@ foreach name [dict keys $lef_pins] {
 }
 if {$faults == $pin_faults} {
   puts "PASS pins: all $signal_count signal pins match the database in name, direction, edge, layer and shape"
+}
+
+# cell table
+set cell_areas {}
+set handle [open $::env(CELL_ANTENNA)]
+set number 0
+while {[gets $handle line] >= 0} {
+  incr number
+  if {[regexp {^(\S+)\t(\S+)\t([\d.]+)\t([\d.]+)$} $line -> cell pin gate_area diffusion_area]} {
+    dict set cell_areas $cell/$pin [list $gate_area $diffusion_area]
+  } elseif {$line ne "" && ![string match #* $line]} {
+    fault "line $number of $::env(CELL_ANTENNA) is not understood: $line"
+  }
+}
+close $handle
+
+# a row for every signal pin of the masters in use
+set table_faults $faults
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [[$inst getMaster] getName] [$inst getMaster]
+}
+set cell_count 0
+dict for {name master} $masters {
+  if {[$master isBlock]} continue
+  set counted 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set counted 1
+    if {![dict exists $cell_areas $name/[$mterm getName]]} {
+      fault "pin [$mterm getName] of $name, which the block uses, is not in the cell table"
+    }
+  }
+  incr cell_count $counted
+}
+if {$faults == $table_faults} {
+  puts "PASS cell table: every signal pin of the $cell_count cell masters in the block is in $::env(CELL_ANTENNA)"
+}
+
+# antenna figures of each signal pin, from its net's cell pins
+set antenna_faults $faults
+set macro_pins 0
+set largest {ANTENNAGATEAREA 0 ANTENNADIFFAREA 0}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND} || ![dict exists $lef_pins $name]} continue
+  set expected {ANTENNAGATEAREA 0.0 ANTENNADIFFAREA 0.0}
+  set net [$bterm getNet]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set key [$master getName]/[[$iterm getMTerm] getName]
+      if {[$master isBlock]} {
+        incr macro_pins
+      } elseif {[dict exists $cell_areas $key]} {
+        lassign [dict get $cell_areas $key] gate_area diffusion_area
+        dict set expected ANTENNAGATEAREA [expr {[dict get $expected ANTENNAGATEAREA] + $gate_area}]
+        dict set expected ANTENNADIFFAREA [expr {[dict get $expected ANTENNADIFFAREA] + $diffusion_area}]
+      } else {
+        fault "pin $name reaches $key, which is not in the cell table"
+      }
+    }
+  }
+  dict for {kind area} $expected {
+    if {![dict exists $lef_pins $name antenna $kind]} {
+      fault "pin $name has no $kind"
+    } elseif {abs([dict get $lef_pins $name antenna $kind] - $area) > 0.000001} {
+      fault "pin $name has $kind [dict get $lef_pins $name antenna $kind] um2, the database's cells give [format %.6f $area] um2"
+    }
+    dict set largest $kind [expr {max([dict get $largest $kind], $area)}]
+  }
+}
+if {$faults == $antenna_faults} {
+  puts "PASS antenna: all $signal_count signal pins carry the gate and diffusion area of their nets' cell pins within 0.000001 um2 (largest [format %.6f [dict get $largest ANTENNAGATEAREA]] and [format %.6f [dict get $largest ANTENNADIFFAREA]] um2, $macro_pins macro pins not counted)"
 }
 
 # supply pins on the M9 straps of their own net, one under every source point

@@ -74,6 +74,7 @@ if {$lef ne ""} {
           dict set pins $pin direction $direction
         } elseif {[regexp {^USE (SIGNAL|CLOCK|POWER|GROUND) ;$} $statement -> use]} {
           dict set pins $pin use $use
+        } elseif {[regexp {^ANTENNA(GATE|DIFF)AREA \d+\.\d+ ;$} $statement]} {
         } elseif {$statement eq "PORT"} {
           set layer ""
           set state port
