@@ -149,6 +149,54 @@ present 4.7 to 7.2 fF and ``core_clk`` 25.4 fF, as the SS model gives them
 (release run). Bits 175 to 173 of ``trn0_record`` and ``trn1_record``
 are not read and have no load.
 
+Each signal pin of the abstract carries ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA`` in um2, with six decimals and no ``LAYER``. They are the
+sums of the gate and diffusion areas of every cell pin on the pin's net
+inside the block. The kit's LEFs carry no antenna data, so ``make views``
+derives the area of each cell pin from the kit's cell layouts. A pin's gate
+area is the drawn gate over active area of the gates that it reaches through
+M1, V0 and LIG, with the gate cut separating gates on one poly line. Its
+diffusion area is the active area between gates that it reaches through
+LISD. A pin of a macro on a port's net would add nothing, since the SRAM has
+neither antenna data nor a layout in the kit, and the abstract names every
+such pin in a comment in the ``PIN`` block. No port's net reaches a macro
+pin. The abstract gives no metal area of the block's own wiring
+(``ANTENNAPARTIALMETALAREA``), so a check at the core sees only the core's
+wiring over these gates.
+
+The figures below are those that ``flow/views_abstract.tcl`` wrote from the
+release 1.0 layout (run record Hand-off views). On the ECO's layout of
+release 1.1, before its sign-off, only ``mbist_en`` (0.027540 um2) and
+``scan_en`` (0.043200 um2) differed.
+
+.. list-table:: Antenna figures, release 1.0 layout
+   :header-rows: 1
+
+   * - Pins
+     - Cell pin on the net
+     - ANTENNAGATEAREA (um2)
+     - ANTENNADIFFAREA (um2)
+   * - 539 inputs, ``core_clk`` among them
+     - one buffer or AO22 input
+     - 0.002160
+     - 0
+   * - ``scan_en``, ``mbist_en``
+     - ``BUFx16f`` input
+     - 0.012960
+     - 0
+   * - ``test_mode``
+     - ``BUFx6f`` input
+     - 0.006480
+     - 0
+   * - bits 175 to 173 of ``trn0_record`` and ``trn1_record``
+     - none
+     - 0
+     - 0
+   * - 457 outputs
+     - ``BUFx2`` output
+     - 0
+     - 0.005508
+
 Power
 =====
 
@@ -712,10 +760,11 @@ No sign-off level has read the views. The integration trial (section
 Integration trial) placed the abstract, routed 23 of its 1,005 signal pins
 and both supplies, and timed the wrapper with the func models, but it is no
 sign-off of a top level. The Liberty models have no ``pg_pin`` groups, so a
-flow that takes supply pins from Liberty finds none. The abstract carries
-no antenna figures for the pins, because the kit's cell and
-macro LEFs have no antenna data and its technology LEF has no antenna
-rules. The shift models were not timed against anything, and the
+flow that takes supply pins from Liberty finds none. The abstract's antenna
+figures come from the kit's cell layouts, because the kit's LEFs have no
+antenna data. The kit has no antenna rules either, so no antenna check has
+judged the figures, and they leave out macro pins and the block's own
+wiring. The shift models were not timed against anything, and the
 comparison of the func models with the block has no bound. Capture and
 MBIST have constraints but no timing model of their own. The constraints
 were read and timed by OpenSTA only, and no other SDC reader has been tried.

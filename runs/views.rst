@@ -39,24 +39,107 @@ Abstract
 The abstract has the die's size on the ``asap7sc7p5t`` site, the 1,005
 signal pins as placed, and 16 VDD and 16 VSS pin shapes on M9. Those are the
 straps under the eight bumps, cut to the 16 um pad. Obstructions cover the
-whole block on M1 to M9. ``make check-views`` reads it against the final
-database::
+whole block on M1 to M9. Every signal pin carries ``ANTENNAGATEAREA`` and
+``ANTENNADIFFAREA``, the sums over the cell pins on its net of the areas in
+a table that ``flow/cell_antenna.py`` extracts with KLayout from the kit's
+cell GDS of the three threshold flavours. The table holds 2,706 pins of 606
+cells and took 6 s to build. A few of its rows:
 
-    PASS parse: all 8121 lines read
+.. list-table:: Cell table, RVT rows
+   :header-rows: 1
+
+   * - Cell
+     - Pin
+     - Gate area (um2)
+     - Diffusion area (um2)
+   * - ``INVx1``
+     - A
+     - 0.003240
+     - 0
+   * - ``INVx1``
+     - Y
+     - 0
+     - 0.004050
+   * - ``INVx2``
+     - A
+     - 0.006480
+     - 0
+   * - ``NAND2xp5``
+     - A, B
+     - 0.002700 each
+     - 0
+   * - ``NAND2xp5``
+     - Y
+     - 0
+     - 0.003861
+   * - ``BUFx2``
+     - A
+     - 0.002160
+     - 0
+   * - ``BUFx2``
+     - Y
+     - 0
+     - 0.005508
+   * - ``BUFx12``
+     - Y
+     - 0
+     - 0.033048
+   * - ``DFFHQNx1``
+     - CLK
+     - 0.002160
+     - 0
+   * - ``TIEHIx1``
+     - H
+     - 0.000540
+     - 0.001350
+
+The table has a row for every signal pin of the kit's cell LEFs. No input
+pin reaches diffusion. Twelve output pins also reach a gate (``CON`` of the
+full and half adders, and the tie cells), and that gate area counts. The
+gate areas were compared once with W times L summed over the transistors on
+each pin in the kit's CDL netlists, and all 2,706 agreed.
+
+``flow/views_abstract.tcl`` and ``scripts/check_lef.tcl`` were run by ``make
+check-views`` and ``make check-views-bad``, with ``VIEW_SRC`` set to a copy
+of the release 1.0 final database in a build folder of their own, on two
+threads. The abstract took 25 s and the check 14 s. The check reads the
+abstract against the final database and recomputes every pin's figures from
+the database and the same table, within 0.000001 um2::
+
+    PASS parse: all 10131 lines read
     PASS size 184.464 by 95.04 um
     PASS site asap7sc7p5t
     PASS pins: all 1005 signal pins match the database in name, direction, edge, layer and shape
+    PASS cell table: every signal pin of the 154 cell masters in the block is in build/views/cell_antenna.tsv
+    PASS antenna: all 1005 signal pins carry the gate and diffusion area of their nets' cell pins within 0.000001 um2 (largest 0.012960 and 0.005508 um2, 0 macro pins not counted)
     PASS supply VDD: USE POWER, 16 M9 strap shapes covering all 48 source points
     PASS supply VSS: USE GROUND, 16 M9 strap shapes covering all 48 source points
     PASS obstructions over the block on M1, M2, M3, M4, M5, M6, M7, M8, M9
 
 ``make check-views-bad`` plants a pin on the wrong edge, a dropped pin, a
-statement that the check does not read and a missing file, and each fails::
+statement that the check does not read, an antenna figure without its
+semicolon, a gate area 0.001 um2 too large, a dropped diffusion area and a
+missing file, and each fails::
 
     FAIL pin lkp0_valid is on the south edge, the database has it on the north edge
     FAIL pin pred1_hit is missing
-    FAIL line 24 is not understood in state pin: ANTENNAGATEAREA 0.05 ;
-    FAIL build/views_dev/views/bad/missing.lef is missing
+    FAIL line 26 is not understood in state pin: ANTENNAPARTIALMETALAREA 0.05 LAYER M4 ;
+    FAIL line 5697 is not understood in state pin: ANTENNAGATEAREA 0.006480
+    FAIL pin test_mode has no ANTENNAGATEAREA
+    FAIL pin lkp0_valid has ANTENNAGATEAREA 0.003160 um2, the database's cells give 0.002160 um2
+    FAIL pin pred0_valid has no ANTENNADIFFAREA
+    FAIL build/views/bad/missing.lef is missing
+
+The same abstract written from a copy of the ECO's final database of
+release 1.1 (build/eco1/finish, not yet signed off) differs only at
+``mbist_en`` and ``scan_en``, whose nets reach more gate area there. The
+release 1.0 abstract read against that database fails on exactly those::
+
+    FAIL pin mbist_en has ANTENNAGATEAREA 0.012960 um2, the database's cells give 0.027540 um2
+    FAIL pin scan_en has ANTENNAGATEAREA 0.012960 um2, the database's cells give 0.043200 um2
+
+The abstract committed in views/ has not been written again with the
+figures.
 
 Timing models
 =============
@@ -130,7 +213,8 @@ Not run
 
 No sign-off run was made on the views, and no top level has read them. The
 LEF was read back by OpenROAD without a warning, but no routing against it
-was tried. The comparison has no bound and does not fail on a difference.
+was tried. OpenROAD also reads the antenna figures back, but no antenna
+check has used them, since the kit has no antenna rules. The comparison has no bound and does not fail on a difference.
 The shift models were not timed against anything. From release 1.1 the
 ``sdc/`` folder holds plain constraints for every mode and corner, checked
 by ``make check-views`` (doc/integration.rst, section Constraints). The

@@ -80,11 +80,13 @@ with mode `capture` too. The outline is a die of 184.464 x 95.040 um
 
 ## Open items
 
-- The abstract carries no antenna figures. No LEF of the ASAP7 platform
-  (cells, SRAM or technology) holds antenna data or rules, so the figures
-  would have to be derived outside the kit's views, and `check_lef` still
-  rejects an antenna statement as not understood (doc/integration.rst, Not
-  established).
+- The abstract's antenna figures are derived from the kit's cell layouts,
+  since no LEF of the ASAP7 platform (cells, SRAM or technology) holds
+  antenna data or rules. No antenna check has judged them, and a macro pin
+  on a port's net would add nothing (none does on either layout). They were
+  made and checked by `make check-views` on a copy of the release 1.0
+  layout, not yet in a full build, and the abstract in views/ has not been
+  written again with them (Integration notes, section Pins).
 - Mutant 8 of the default draw (a bypass clock gate's test enable stuck at 0)
   survives. With `scan_en` high every clock gate passes the clock, but every
   reader of a bypass register follows an access that reloads it, so no port
@@ -147,9 +149,9 @@ ECO's detailed route) pin the thread counts.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
-and OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout,
-Python 3 and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts in
-`$FLOW_HOME`. The flow uses the platform's files in place.
+and OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout
+(with its Python module in `$PYTHON_EXE`), Python 3 and GNU make, with the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The flow uses the platform's files in place.
 
 ## Layout of the repository
 
