@@ -414,9 +414,12 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-repair_design -slew_margin 30 -cap_margin 10 -match_cell_footprint
+# The routed patch read 100 ps worse than this placement estimate, mostly on
+# long wires from unsized gates, so long wires are buffered and the setup
+# margin is wide.
+repair_design -slew_margin 30 -cap_margin 10 -max_wire_length 50 -match_cell_footprint
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-repair_timing -setup -setup_margin 60 -repair_tns 100 -match_cell_footprint
+repair_timing -setup -setup_margin 130 -repair_tns 100 -match_cell_footprint
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 10 -match_cell_footprint
 set_dont_use $delay_cells

@@ -44,20 +44,26 @@ proc flavour {inst vt} {
 # little above the ECO's goal of 67.5 ps
 set setup_target 72.0
 set faster 0
-foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1 -corner slow] {
-  foreach point [get_property $path points] {
-    if {[get_property [get_property $point pin] is_port]} continue
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    if {[$master isSequential] || [$master isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
-    if {[dict exists $kept [$inst getName]] || [string match *_SL [$master getName]]} continue
-    set fast [flavour $inst SL]
-    if {$fast eq "NULL"} continue
-    $inst swapMaster $fast
-    incr faster
+for {set round 1} {$round <= 3} {incr round} {
+  set changed 0
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 1000 -endpoint_path_count 1 -corner slow] {
+    foreach point [get_property $path points] {
+      if {[get_property [get_property $point pin] is_port]} continue
+      set iterm [sta::sta_to_db_pin [get_property $point pin]]
+      if {$iterm eq "NULL" || ![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+      if {[dict exists $kept [$inst getName]] || [string match *_SL [$master getName]]} continue
+      set fast [flavour $inst SL]
+      if {$fast eq "NULL"} continue
+      $inst swapMaster $fast
+      incr changed
+    }
   }
+  puts "timing: setup round $round, $changed cells swapped to SLVT, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  incr faster $changed
+  if {!$changed} break
 }
 puts "timing: $faster cells on paths under $setup_target ps of setup swapped to SLVT"
 
