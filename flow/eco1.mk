@@ -59,14 +59,14 @@ $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
 
 # threshold swaps for the last timing misses, on extracted parasitics
 $(ECO1)/timing/inputs.sha: $(ECO1)/route/routed.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) constraints/mdp_flow.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_timing.tcl)
+	$(call stamp,$< $(FLOW_COMMON) constraints/mdp_flow.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_slew.tcl flow/eco1_timing.tcl)
 
 $(ECO1)/timing/swaps.txt: $(ECO1)/timing/inputs.sha
 	$(call run_stage,timing,ECO_DIR=$(ECO1) $(OPENROAD) flow/eco1_timing.tcl)
 
 # fill, final database, netlist and parasitics
 $(ECO1)/finish/inputs.sha: $(ECO1)/route/routed.odb $(ECO1)/timing/swaps.txt FORCE
-	$(call stamp,$< $(ECO1)/timing/swaps.txt $(FLOW_COMMON) flow/eco1_finish.tcl)
+	$(call stamp,$< $(ECO1)/timing/swaps.txt $(ECO1)/timing/routed.spef $(FLOW_COMMON) constraints/mdp_flow.sdc flow/eco1_slew.tcl flow/eco1_finish.tcl)
 
 $(ECO1)/finish/final.odb: $(ECO1)/finish/inputs.sha
 	$(call run_stage,finish,ECO_DIR=$(ECO1) $(OPENROAD) flow/eco1_finish.tcl)

@@ -40,12 +40,135 @@ dict for {name master} $added {
   set buffer [[[[[$block findInst $name] findITerm CLK] getNet] getFirstOutput] getInst]
   if {[regexp {^(.*)_ASAP7_75t_(L|R)$} [[$buffer getMaster] getName] -> cell flavour]} {
     $buffer swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
-    dict set resized [$buffer getName] [[$buffer getMaster] getName]
+    dict set resized [$buffer getName] "[[$buffer getMaster] getName] clock"
     incr leaves
   }
 }
 puts "eco1: $leaves clock leaf buffers of new flops moved to SLVT"
+# slew repair on the routed database
+# Routing again moved some wires of the start, and a few nets then exceed
+# the slew limit at SS, where no threshold swap mends them. Only those nets
+# get buffers or a driver of the same footprint, and only the wires around
+# the changes are routed again.
+set ::clock_tree_built 1
+read_constraints $flow_dir/../constraints/mdp_flow.sdc
+foreach corner {slow fast} {
+  read_spef -corner $corner $eco/timing/routed.spef
+}
+source $flow_dir/eco1_slew.tcl
+set nets [slew_nets]
+puts "eco1: [llength [slew_violators]] pins on [llength $nets] nets over the slew limit after the swaps"
+set buffers {}
+if {[llength $nets]} {
+  set free [dict create]
+  foreach net $nets {
+    dict set free [$net getName] 1
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $free [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    set touch 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $free [[$iterm getNet] getName]]} {
+        set touch 1
+      }
+    }
+    if {!$touch} {
+      $inst setDoNotTouch 1
+    }
+  }
+  set_global_routing_layer_adjustment M2-M3 0.35
+  set_global_routing_layer_adjustment M4-M7 0.2
+  global_route -start_incremental
+  repair_design -slew_margin 10 -match_cell_footprint
+  foreach net [$block getNets] {
+    $net setDoNotTouch 0
+  }
+  set status [dict create]
+  foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      lappend buffers $inst
+      continue
+    }
+    if {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $added $name]} {
+      dict set resized $name [[$inst getMaster] getName]
+    }
+    dict set status $name [$inst getPlacementStatus]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  foreach inst $buffers {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $buffers {
+    dpl::set_padding_inst $inst 0 0
+  }
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
+  }
+  check_placement -verbose
+  connect_supplies
+
+  # the nets of the changed cells and of every cell within 2 um of a new
+  # buffer, for the router's pin access as in the ECO's route
+  set margin [expr {2 * [$block getDefUnits]}]
+  set rerouted [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst isPhysicalOnly] || [[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set near [expr {[lsearch -exact $buffers $inst] >= 0}]
+    foreach buffer $buffers {
+      set area [$buffer getBBox]
+      if {[$box xMax] >= [$area xMin] - $margin && [$box xMin] <= [$area xMax] + $margin
+          && [$box yMax] >= [$area yMin] - $margin && [$box yMin] <= [$area yMax] + $margin} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set rerouted [$net getName] $net
+      }
+    }
+  }
+  foreach net $nets {
+    dict set rerouted [$net getName] $net
+  }
+  dict for {name net} $rerouted {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  file mkdir $eco/finish
+  # pinned like the ECO's route, since the router's result depends on it
+  set_thread_count 12
+  detailed_route -output_drc $eco/finish/drc.rpt -verbose 1
+  set violations [expr {[file exists $eco/finish/drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type} [exec cat $eco/finish/drc.rpt]]] : 0}]
+  if {$violations} {
+    error "eco1: $violations router violations after the slew repair, see $eco/finish/drc.rpt"
+  }
+  puts "eco1: slew repair added [llength $buffers] buffers, routed [dict size $rerouted] nets again, 0 router violations"
+  set_thread_count $::env(THREADS)
+}
 file mkdir $eco/finish
+set handle [open $eco/finish/cells_added.txt w]
+foreach inst $buffers {
+  puts $handle "[$inst getName] [[$inst getMaster] getName]"
+}
+close $handle
+
 set handle [open $eco/finish/cells_resized.txt w]
 foreach name [lsort [dict keys $resized]] {
   puts $handle "$name [dict get $resized $name]"

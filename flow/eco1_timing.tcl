@@ -40,6 +40,20 @@ proc flavour {inst vt} {
   return [[ord::get_db] findMaster ${cell}_ASAP7_75t_$vt]
 }
 
+# slew: the driver of each net with a pin over the limit goes to SLVT
+source $flow_dir/eco1_slew.tcl
+set stronger [dict create]
+foreach net [slew_nets] {
+  set driver [[$net getFirstOutput] getInst]
+  if {[dict exists $kept [$driver getName]] || [string match *_SL [[$driver getMaster] getName]]} continue
+  set fast [flavour $driver SL]
+  if {$fast ne "NULL"} {
+    $driver swapMaster $fast
+    dict set stronger [$driver getName] 1
+  }
+}
+puts "timing: [dict size $stronger] drivers of nets over the slew limit swapped to SLVT, [llength [slew_violators]] pins still over"
+
 # setup: logic cells of the paths under the target at SS go to SLVT, a
 # little above the ECO's goal of 67.5 ps
 set setup_target 72.0
@@ -76,7 +90,7 @@ for {set round 1} {$round <= 4} {incr round} {
     set start [get_property $path startpoint]
     if {[get_property $start is_port]} continue
     set inst [[sta::sta_to_db_pin $start] getInst]
-    if {![dict exists $kept [$inst getName]]} {
+    if {![dict exists $kept [$inst getName]] && ![dict exists $stronger [$inst getName]]} {
       dict set launchers [$inst getName] $inst
     }
   }
@@ -95,6 +109,7 @@ for {set round 1} {$round <= 4} {incr round} {
 puts "timing: $slower flops swapped to a slower flavour"
 report_worst_slack -max
 report_worst_slack -min
+puts "timing: [llength [slew_violators]] pins over the slew limit after swaps"
 puts "timing: routed ECO after swaps, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
 
 # Extraction drops the router's patches from the database, so the swaps go
