@@ -45,20 +45,44 @@ dict for {name master} $added {
   }
 }
 puts "eco1: $leaves clock leaf buffers of new flops moved to SLVT"
-# slew repair on the routed database
-# Routing again moved some wires of the start, and a few nets then exceed
-# the slew limit at SS, where no threshold swap mends them. Only those nets
-# get buffers or a driver of the same footprint, and only the wires around
-# the changes are routed again.
+# repair on the routed database
+# Routing again moved some wires, and a few paths through long wires from
+# the patch's small gates stay under the setup target after the swaps. Patch
+# cells on those paths may take any size, since no start cell stands on
+# their sites. Nets over the slew limit get buffers or a driver of the same
+# footprint. Only the wires around the changes are routed again.
 set ::clock_tree_built 1
 read_constraints $flow_dir/../constraints/mdp_flow.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $eco/timing/routed.spef
 }
 source $flow_dir/eco1_slew.tcl
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set_global_routing_layer_adjustment M2-M3 0.35
+set_global_routing_layer_adjustment M4-M7 0.2
+global_route -start_incremental
+
+# setup: patch cells only, resized without buffers, which could land on a
+# start cell's pin
+set setup_target 72.0
+puts "eco1: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS after the swaps"
+foreach inst [$block getInsts] {
+  if {![dict exists $added [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+puts "eco1: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS after resizing patch cells"
+
+# slew
 set nets [slew_nets]
-puts "eco1: [llength [slew_violators]] pins on [llength $nets] nets over the slew limit after the swaps"
-set buffers {}
+puts "eco1: [llength [slew_violators]] pins on [llength $nets] nets over the slew limit"
 if {[llength $nets]} {
   set free [dict create]
   foreach net $nets {
@@ -69,9 +93,7 @@ if {[llength $nets]} {
       $net setDoNotTouch 1
     }
   }
-  set masters [dict create]
   foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
     set touch 0
     foreach iterm [$inst getITerms] {
       if {[$iterm getNet] ne "NULL" && [dict exists $free [[$iterm getNet] getName]]} {
@@ -82,34 +104,44 @@ if {[llength $nets]} {
       $inst setDoNotTouch 1
     }
   }
-  set_global_routing_layer_adjustment M2-M3 0.35
-  set_global_routing_layer_adjustment M4-M7 0.2
-  global_route -start_incremental
   repair_design -slew_margin 10 -match_cell_footprint
   foreach net [$block getNets] {
     $net setDoNotTouch 0
   }
-  set status [dict create]
   foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      lappend buffers $inst
-      continue
-    }
-    if {[dict get $masters $name] ne [[$inst getMaster] getName] && ![dict exists $added $name]} {
+  }
+}
+
+# changed cells legalized around the locked start
+set buffers {}
+set changed {}
+set status [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend buffers $inst
+    lappend changed $inst
+    continue
+  }
+  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+    if {![dict exists $added $name]} {
       dict set resized $name [[$inst getMaster] getName]
     }
-    dict set status $name [$inst getPlacementStatus]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
   }
-  foreach inst $buffers {
+  if {[dict exists $added $name] && [lsearch -exact $changed $inst] >= 0} continue
+  dict set status $name [$inst getPlacementStatus]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+if {[llength $changed]} {
+  foreach inst $changed {
     dpl::set_padding_inst $inst 1 1
   }
   detailed_placement
-  foreach inst $buffers {
+  foreach inst $changed {
     dpl::set_padding_inst $inst 0 0
   }
   dict for {name placement} $status {
@@ -118,16 +150,16 @@ if {[llength $nets]} {
   check_placement -verbose
   connect_supplies
 
-  # the nets of the changed cells and of every cell within 2 um of a new
-  # buffer, for the router's pin access as in the ECO's route
+  # the nets of every cell within 2 um of a changed one, for the router's
+  # pin access as in the ECO's route
   set margin [expr {2 * [$block getDefUnits]}]
   set rerouted [dict create]
   foreach inst [$block getInsts] {
     if {[$inst isPhysicalOnly] || [[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    set near [expr {[lsearch -exact $buffers $inst] >= 0}]
-    foreach buffer $buffers {
-      set area [$buffer getBBox]
+    set near 0
+    foreach other $changed {
+      set area [$other getBBox]
       if {[$box xMax] >= [$area xMin] - $margin && [$box xMin] <= [$area xMax] + $margin
           && [$box yMax] >= [$area yMin] - $margin && [$box yMin] <= [$area yMax] + $margin} {
         set near 1
@@ -142,9 +174,6 @@ if {[llength $nets]} {
       }
     }
   }
-  foreach net $nets {
-    dict set rerouted [$net getName] $net
-  }
   dict for {name net} $rerouted {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -157,10 +186,12 @@ if {[llength $nets]} {
   detailed_route -output_drc $eco/finish/drc.rpt -verbose 1
   set violations [expr {[file exists $eco/finish/drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type} [exec cat $eco/finish/drc.rpt]]] : 0}]
   if {$violations} {
-    error "eco1: $violations router violations after the slew repair, see $eco/finish/drc.rpt"
+    error "eco1: $violations router violations after the repair, see $eco/finish/drc.rpt"
   }
-  puts "eco1: slew repair added [llength $buffers] buffers, routed [dict size $rerouted] nets again, 0 router violations"
   set_thread_count $::env(THREADS)
+  puts "eco1: repair changed [llength $changed] cells, [llength $buffers] of them new buffers, routed [dict size $rerouted] nets again, 0 router violations"
+} else {
+  global_route -end_incremental
 }
 file mkdir $eco/finish
 set handle [open $eco/finish/cells_added.txt w]
