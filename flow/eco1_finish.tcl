@@ -124,10 +124,14 @@ foreach inst [$block getInsts] {
     lappend changed $inst
     continue
   }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
+  set master [[$inst getMaster] getName]
+  if {[dict get $masters $name] ne $master} {
+    # a threshold twin keeps footprint and pins, so its wires stay
+    if {[regsub {_ASAP7_75t_(L|R|SL)$} [dict get $masters $name] {}] ne [regsub {_ASAP7_75t_(L|R|SL)$} $master {}]} {
+      lappend changed $inst
+    }
     if {![dict exists $added $name]} {
-      dict set resized $name [[$inst getMaster] getName]
+      dict set resized $name $master
     }
   }
   if {[dict exists $added $name] && [lsearch -exact $changed $inst] >= 0} continue
@@ -150,9 +154,12 @@ if {[llength $changed]} {
   check_placement -verbose
   connect_supplies
 
-  # the nets of every cell within 5 um of a changed one, for the router's
-  # pin access as in the ECO's route
-  set margin [expr {5 * [$block getDefUnits]}]
+  # The nets of every cell within 2 um of a changed one are routed again
+  # for the router's pin access, as in the ECO's route, except nets of more
+  # than 20 pins. A scan enable net of 43 pins taken up so stopped the route
+  # on a far flop's pin (DRT-1231), and routing it again after taking up the
+  # nets around that pin left 821 violations.
+  set margin [expr {2 * [$block getDefUnits]}]
   set rerouted [dict create]
   foreach inst [$block getInsts] {
     if {[$inst isPhysicalOnly] || [[$inst getMaster] isBlock]} continue
@@ -169,7 +176,8 @@ if {[llength $changed]} {
     if {!$near} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      if {[lsearch -exact $changed $inst] >= 0 || [llength [$net getITerms]] <= 20} {
         dict set rerouted [$net getName] $net
       }
     }
@@ -183,34 +191,7 @@ if {[llength $changed]} {
   file mkdir $eco/finish
   # pinned like the ECO's route, since the router's result depends on it
   set_thread_count 12
-  # The router can stop on a pin that it left without an access point
-  # (DRT-1231). The wires of every net within 3 um of that pin are then
-  # taken up, and the route is run again.
-  for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $eco/finish/drc.rpt -verbose 1} message]} break
-    set handle [open $eco/finish/finish.log]
-    set pins [regexp -all -inline {Pin (\S+)/\S+ does not have access point} [read $handle]]
-    close $handle
-    if {$attempt >= 3 || ![llength $pins]} {
-      error "eco1: detailed route stopped: $message"
-    }
-    set box [[$block findInst [lindex $pins end]] getBBox]
-    set margin [expr {3 * [$block getDefUnits]}]
-    set cleared 0
-    foreach inst [$block getInsts] {
-      set other [$inst getBBox]
-      if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} continue
-      if {[$other yMax] < [$box yMin] - $margin || [$other yMin] > [$box yMax] + $margin} continue
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getName] $net
-        incr cleared
-      }
-    }
-    puts "eco1: detailed route stopped on [lindex $pins end], wires of $cleared nets near it taken up"
-  }
+  detailed_route -output_drc $eco/finish/drc.rpt -verbose 1
   set violations [expr {[file exists $eco/finish/drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type} [exec cat $eco/finish/drc.rpt]]] : 0}]
   if {$violations} {
     error "eco1: $violations router violations after the repair, see $eco/finish/drc.rpt"
