@@ -65,12 +65,14 @@ set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
 
-# setup: patch cells only, resized without buffers, which could land on a
-# start cell's pin
+# setup: logic cells of the patch only, resized without buffers, which
+# could land on a start cell's pin. A new flop keeps its size, since its scan
+# enable net reaches flops far away, and routing such a net again stopped on
+# a far pin without access (DRT-1231).
 set setup_target 72.0
 puts "eco1: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS after the swaps"
 foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]]} {
+  if {![dict exists $added [$inst getName]] || [[$inst getMaster] isSequential]} {
     $inst setDoNotTouch 1
   }
 }
@@ -156,9 +158,7 @@ if {[llength $changed]} {
 
   # The nets of every cell within 2 um of a changed one are routed again
   # for the router's pin access, as in the ECO's route, except nets of more
-  # than 20 pins. A scan enable net of 43 pins taken up so stopped the route
-  # on a far flop's pin (DRT-1231), and routing it again after taking up the
-  # nets around that pin left 821 violations.
+  # than 20 pins, whose far pins can lack access.
   set margin [expr {2 * [$block getDefUnits]}]
   set rerouted [dict create]
   foreach inst [$block getInsts] {
