@@ -191,7 +191,41 @@ if {[llength $changed]} {
   file mkdir $eco/finish
   # pinned like the ECO's route, since the router's result depends on it
   set_thread_count 12
-  detailed_route -output_drc $eco/finish/drc.rpt -verbose 1
+  # The router can stop on an untouched pin whose access the new wires of
+  # the ECO's route closed (DRT-1231). The small nets of the cells within
+  # 1 um of it and the pin's own net are then taken up, and the route runs
+  # again.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $eco/finish/drc.rpt -verbose 1} message]} break
+    set handle [open $eco/finish/finish.log]
+    set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $handle]]
+    close $handle
+    if {$attempt >= 3 || ![llength $pins]} {
+      error "eco1: detailed route stopped: $message"
+    }
+    set inst [$block findInst [lindex $pins end-1]]
+    set box [$inst getBBox]
+    set margin [$block getDefUnits]
+    set cleared [list [[$inst findITerm [lindex $pins end]] getNet]]
+    foreach other [$block getInsts] {
+      set area [$other getBBox]
+      if {[$area xMax] < [$box xMin] - $margin || [$area xMin] > [$box xMax] + $margin} continue
+      if {[$area yMax] < [$box yMin] - $margin || [$area yMin] > [$box yMax] + $margin} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [llength [$net getITerms]] <= 20} {
+          lappend cleared $net
+        }
+      }
+    }
+    foreach net [lsort -unique $cleared] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      dict set rerouted [$net getName] $net
+    }
+    puts "eco1: detailed route stopped on [lindex $pins end-1], wires of [llength [lsort -unique $cleared]] nets near it taken up"
+  }
   set violations [expr {[file exists $eco/finish/drc.rpt] ? [llength [regexp -all -inline -line {^\s*violation type} [exec cat $eco/finish/drc.rpt]]] : 0}]
   if {$violations} {
     error "eco1: $violations router violations after the repair, see $eco/finish/drc.rpt"
