@@ -45,12 +45,11 @@ dict for {name master} $added {
   }
 }
 puts "eco1: $leaves clock leaf buffers of new flops moved to SLVT"
-# repair on the routed database
-# Routing again moved some wires, and a few paths through long wires from
-# the patch's small gates stay under the setup target after the swaps. Patch
-# cells on those paths may take any size, since no start cell stands on
-# their sites. Nets over the slew limit get buffers or a driver of the same
-# footprint. Only the wires around the changes are routed again.
+# slew repair on the routed database
+# Routing again moves some wires of the start, and a net can then exceed
+# the slew limit at SS where no threshold swap mends it. Such nets get
+# buffers or a driver of the same footprint, and only the wires around the
+# changes are routed again.
 set ::clock_tree_built 1
 read_constraints $flow_dir/../constraints/mdp_flow.sdc
 foreach corner {slow fast} {
@@ -64,23 +63,6 @@ foreach inst [$block getInsts] {
 set_global_routing_layer_adjustment M2-M3 0.35
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
-
-# setup: logic cells of the patch only, resized without buffers, which
-# could land on a start cell's pin. A new flop keeps its size, since its scan
-# enable net reaches flops far away, and routing such a net again stopped on
-# a far pin without access (DRT-1231).
-set setup_target 72.0
-puts "eco1: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS after the swaps"
-foreach inst [$block getInsts] {
-  if {![dict exists $added [$inst getName]] || [[$inst getMaster] isSequential]} {
-    $inst setDoNotTouch 1
-  }
-}
-repair_timing -setup -setup_margin $setup_target -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal
-foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
-}
-puts "eco1: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps at SS after resizing patch cells"
 
 # slew
 set nets [slew_nets]
