@@ -164,29 +164,34 @@ pin. The abstract gives no metal area of the block's own wiring
 (``ANTENNAPARTIALMETALAREA``), so a check at the core sees only the core's
 wiring over these gates.
 
-The figures below are those that ``flow/views_abstract.tcl`` wrote from the
-release 1.0 layout (run record Hand-off views). On the ECO's layout of
-release 1.1, before its sign-off, only ``mbist_en`` (0.027540 um2) and
-``scan_en`` (0.043200 um2) differed.
+The figures below are those of the committed abstract, which
+``flow/views_abstract.tcl`` wrote from the release 1.1 layout in the
+release clone (run record Release 1.1 ECO: TABLE_OFF). On the release 1.0 layout the
+test inputs differed: ``scan_en`` and ``mbist_en`` carried 0.012960 um2 and
+``test_mode`` 0.006480 um2.
 
-.. list-table:: Antenna figures, release 1.0 layout
+.. list-table:: Antenna figures, release 1.1 layout
    :header-rows: 1
 
    * - Pins
-     - Cell pin on the net
+     - Cell pins on the net
      - ANTENNAGATEAREA (um2)
      - ANTENNADIFFAREA (um2)
-   * - 539 inputs, ``core_clk`` among them
+   * - 539 inputs, ``core_clk`` and ``test_clk`` among them
      - one buffer or AO22 input
      - 0.002160
      - 0
-   * - ``scan_en``, ``mbist_en``
-     - ``BUFx16f`` input
+   * - ``scan_en``
+     - ``BUFx16f``
      - 0.012960
      - 0
+   * - ``mbist_en``
+     - ``BUFx16f`` and ``BUFx3``
+     - 0.016200
+     - 0
    * - ``test_mode``
-     - ``BUFx6f`` input
-     - 0.006480
+     - ``BUFx6f``, ``BUFx3`` and ``INVx3``
+     - 0.019440
      - 0
    * - bits 175 to 173 of ``trn0_record`` and ``trn1_record``
      - none

@@ -200,6 +200,33 @@ runs that decided something follow the table.
      - not run
      - n/a
      - 3,409 added, 2,636 removed
+   * - ECO, exact patch, repair at a 60 ps margin, commits e0ed4de and de4ec85 (routed)
+     - ECO finished, sign-off FAIL on frozen, electrical (22 slew pins), setup goal, record
+     - +41.2
+     - 0
+     - +3.1
+     - n/a
+     - 0
+     - 4,702
+     - 3,428 added, 2,636 removed
+   * - release clone, release 1.0 stages and sign-off, commits de4ec85 to 8d7cb36 (routed)
+     - SIGNOFF PASS mdp, 27 checks
+     - +77.5 / +77.5
+     - 0
+     - +3.0
+     - n/a
+     - 0
+     - 4,637
+     - 31,847 placed
+   * - release clone, ECO with pre-route repair and swaps, commits 0f47ff2 to 8d7cb36 (routed)
+     - SIGNOFF OPEN mdp_eco1, 28 checks passed, setup goal open
+     - +2.0 / +2.0
+     - 0
+     - +3.0
+     - n/a
+     - 0
+     - 4,720
+     - 3,587 added, 2,636 removed, 32,798 placed
 
 Records
 =======

@@ -19,53 +19,56 @@ field keeps predicting from the tables that remain (doc/interface.rst,
 section Table disable). It also adds sign-off mode `capture`, stand-alone
 hand-off constraints and an integration trial of the views.
 
-Release 1.1 is not signed off. What has landed:
+Release 1.1 is not signed off. Its layout, the ECO of the release 1.0
+database, passes every check of `signoff run signoff/mdp_eco1.toml` but
+one of its own goals: setup at SS is +2.0 ps against the goal of +67.5 ps,
+at two write_valid endpoints of table 1 behind unsized patch gates on long
+wires (runs/eco1.rst). That goal stands in signoff/pending, so the verdict
+is SIGNOFF OPEN and no release run was made. What has landed:
 
 - the specification of TABLE_OFF and its review (doc/interface.rst,
   doc/design_review.rst E1 to E12), and the RTL, model and testbench
-  changes as patches in eco/. `signoff run signoff/mdp_eco1.toml --only
-  lock,design,bench,coverage,mutants` passes on the patched sources, with
-  the new run `test=tableoff`;
-- the ECO stages on the routed release 1.0 database. Their patch copies the
-  whole new cone of each endpoint that TABLE_OFF reaches, 3,409 cells, and
-  on the placed patch `signoff run --only equiv,structure` passes;
-- mode `capture` in both configurations. On the release 1.0 layout
-  `signoff run signoff/mdp.toml --only lock,timing,crossings` passes in
-  every mode, capture included (setup +77.5 ps, hold +3.0 ps at FF);
-- stand-alone hand-off constraints, checked by `make check-views`, and the
-  integration trial (`make integration`, runs/integration.rst).
-
-The routed layout of the exact patch, its sign-off, the views of release
-1.1, the own scripts on its netlist and the release run were not done.
-Two earlier, smaller patches were routed clean but were not equivalent
-(runs/eco1.rst). Each open check stands in signoff/pending. The committed
-views are still those of release 1.0.
+  changes as patches in eco/, with the new run `test=tableoff`;
+- the ECO stages on the routed release 1.0 database (`make eco1-src`,
+  `eco1-synth`, `eco1-patch`, `eco1`, `eco1-timing`, `eco1-finish`). The
+  patch copies the whole new cone of each endpoint that TABLE_OFF reaches
+  (3,409 cells), is repaired before routing on the nets that it touches
+  (178 buffers), and is closed after routing by threshold swaps only;
+- mode `capture` in both configurations, stand-alone hand-off constraints
+  checked by `make check-views`, antenna figures in the abstract, and the
+  integration trial (`make integration`, runs/integration.rst);
+- the views of release 1.1 in views/, written by `make views` from the ECO's
+  layout in the release clone.
 
 ## Targets and results
 
-Figures come from the runs named in each row. Release 1.0 figures are
-those of its release run (runs/release.rst) unless the row says otherwise.
+Figures come from the sign-off runs of the release 1.1 clone (runs/eco1.rst,
+section Release clone): `signoff run signoff/mdp.toml` on the release 1.0
+layout and `signoff run signoff/mdp_eco1.toml` on the ECO's, within `make
+signoff` at commit 8d7cb36, and the own scripts of that run.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps func, mbist and capture, +441 ps shift; 1.1: not routed | 1.0 layout, `signoff run --only lock,timing,crossings` (release 1.1 commits) |
-| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF in every mode, capture included | the same run |
-| uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | the same run |
+| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +2.0 ps, +441 ps in shift | both sign-offs |
+| ECO setup goal | within 10 ps of 1.0 (+67.5 ps) | missed, +2.0 ps (open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
+| hold at SS, TT and FF | slack >= 0 | +3.0 ps at FF in both releases (1.1 shift +2.95 ps) | both sign-offs |
+| uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | both sign-offs |
 | lookups accepted | 2 per cycle | 2.0 in both releases | bench `test=workload` |
 | prediction latency | at most 6 cycles | 4 in both releases | bench `test=workload` |
-| TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL | `signoff run signoff/mdp_eco1.toml --only lock,design,bench,coverage,mutants` |
-| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv 6 of 6 and structure 7 of 7 on the placed patch; not run on a routed one | runs/eco1.rst |
-| ECO size | plan: about 100 cells | 3,409 cells added, 2,636 removed (exact patch, placed) | runs/eco1.rst |
-| scan (release 1.1) | one new flop on each of seven chains | 731 or 732 flops a chain on the placed patch | flow/eco1.tcl log |
-| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861 | scripts/vt_share.py, release 1.0 |
+| TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL and on the ECO's netlist | bench, gatesim |
+| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv 6 of 6 on the routed ECO | `signoff run signoff/mdp_eco1.toml` |
+| ECO size | plan: about 100 cells; goal at most 3,700 | 3,587 added (3,409 patch, 178 repair buffers), 2,636 removed, 121 resized in place, 0 moved, 19,815 nets routed again | the same run |
+| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops, 0 mismatches | scripts/scan_shift_sim.py |
+| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; 1.1: 14.7% of 32,812 | scripts/vt_share.py |
 | outline | frozen die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2, in both releases | sign-off goal, scripts/check_floorplan.tcl |
-| routing layers | signals M1 to M7 | 1.0: M2 to M7 used, none on M8 or M9 | release 1.0 |
-| static IR drop | 3% at 1.25 x peak | 1.0: own map 0.92% VDD and 0.90% VSS; sign-off 0.93% VDD at peak (limit 2.4%) | release 1.0 |
-| DRC and LVS | no error beyond a stock block's | 1.0: clean (48,802 stock markers in 18 rules) | release 1.0 |
-| MBIST | all macros | 1.0: 2,561 cycles, a stuck bit in each macro flags its own | release 1.0 |
-| mutants caught | 85% of 30, 70% of 20 | 1.0 and 1.1 sources: 29 of 30, 20 of 20 | `make ci` |
-| coverage | 90% lines and branches | 100% and 100% in both | `make ci` |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0 views; plain SDC for every mode and corner, checked | `make views check-views` on the release 1.0 build |
+| routing layers | signals M1 to M7 | M2 to M7 used, none on M8 or M9, in both | sign-off routing |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS (1.0), 0.93% and 0.85% (1.1); sign-off 0.93% and 0.94% | flow/ir_map.py, sign-off ir |
+| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; 1.1: 52.1 ps at SS at a TABLE_OFF flop | `make clock-reports` |
+| DRC and LVS | no error beyond a stock block's | clean in both (48,802 and 54,277 stock markers) | both sign-offs |
+| MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own, in both | scripts/mbist_sim.py |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 in both | both sign-offs |
+| coverage | 90% lines and branches | 100% and 100% in both | both sign-offs |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.1 views with antenna figures; plain SDC for every mode and corner; `rebuilt` passes | `make views check-views`, sign-off rebuilt |
 
 ## Release 1.0
 
@@ -74,19 +77,34 @@ database: rtl/, tb/, model/ and the flow up to build/finish are those of
 release 1.0 (RTL frozen at commit 9b0b3e1, release records at commit
 022e9a9, runs/release.rst). In the clean clone of the release 1.1 run the
 1.0 stages rebuilt build/finish/final.odb byte for byte equal to the
-release 1.0 build. `signoff/mdp.toml` is its sign-off configuration, now
-with mode `capture` too. The outline is a die of 184.464 x 95.040 um
+release 1.0 build, and `signoff run signoff/mdp.toml`, now with mode
+`capture`, ended SIGNOFF PASS with 27 checks passed, every own script
+passing on its netlist and layout (commit 8d7cb36). `make finish` rebuilds
+the release 1.0 database alone, and a checkout of commit 022e9a9 gives the
+release exactly as it was signed off, views and records included. The outline is a die of 184.464 x 95.040 um
 (17,531 um2) around a core of 180.144 x 90.720 um, in both releases.
 
 ## Open items
 
+- The ECO misses its setup goal: +2.0 ps at SS against +67.5 ps, at two
+  write_valid endpoints of table 1 behind patch gates that drive long
+  wires. A post-route resizing of six patch cells reached +75.3 ps on
+  estimates, but its route stopped on DRT-1231 at an untouched flop's scan
+  enable pin and then did not converge (164 and 821 violations), so it was
+  dropped (runs/eco1.rst). Release 1.1 therefore ends SIGNOFF OPEN and has
+  no release run.
+- The ECO's exact patch adds 3,409 cells, and its repair 178 buffers,
+  against the plan's estimate of about a hundred. Smaller patches that
+  reused release 1.0 nets by random signatures were not equivalent. The
+  routed ECO reroutes the nets of every cell within 2 um of a new cell too
+  (19,815 nets), which lengthens the signal wiring by 23%.
+- The release clone was pulled to later commits three times during its
+  passes, and the finish and everything after it were redone in later
+  passes of `make signoff` (runs/eco1.rst, section Release clone).
 - The abstract's antenna figures are derived from the kit's cell layouts,
-  since no LEF of the ASAP7 platform (cells, SRAM or technology) holds
-  antenna data or rules. No antenna check has judged them, and a macro pin
-  on a port's net would add nothing (none does on either layout). They were
-  made and checked by `make check-views` on a copy of the release 1.0
-  layout, not yet in a full build, and the abstract in views/ has not been
-  written again with them (Integration notes, section Pins).
+  since no LEF of the ASAP7 platform holds antenna data or rules. No
+  antenna check has judged them, and a macro pin on a port's net would add
+  nothing (none does).
 - Mutant 8 of the default draw (a bypass clock gate's test enable stuck at 0)
   survives. With `scan_en` high every clock gate passes the clock, but every
   reader of a bypass register follows an access that reloads it, so no port
@@ -94,19 +112,9 @@ with mode `capture` too. The outline is a die of 184.464 x 95.040 um
   not reach inside the design (the mutants run on a flat netlist). Only a
   netlist scan chain shows it, which scripts/scan_shift_sim.py covers
   (doc/verification.rst).
-- The ECO's exact patch adds 3,409 cells against the plan's estimate of
-  about a hundred. Smaller patches that reused release 1.0 nets by random
-  signatures were not equivalent (runs/eco1.rst). The routed ECO reroutes
-  the nets of every cell within 2 um of a new cell too, since the router
-  computes pin access only for the nets that it routes (14,003 nets on the
-  routed 811-cell attempt).
-- The routed layout of the exact patch, its sign-off, the release 1.1 views
-  and the own scripts on the ECO's netlist are still to be done
-  (signoff/pending).
-- The whole sign-off of release 1.0 with mode `capture` ran as `--only
-  lock,timing,crossings` on its layout; the clean-clone `make signoff` of
-  this release rebuilt the release 1.0 database byte for byte but stopped
-  in the ECO stage before its sign-off runs.
+- The sweep rule of TABLE_OFF (a table turned off stops its sweeps at once)
+  was chosen after the review of the specification and was not reviewed
+  again.
 - A TABLE_OFF packet during MBIST is dropped, which no port shows, because
   MBIST owns every bank and its exit reset zeroes TABLE_OFF.
 - The timing models carry no on-chip variation and take the late
@@ -136,7 +144,8 @@ runs the whole sign-off of both configurations with the project's own
 scripts on both final netlists and layouts. The stages of release 1.0 are
 `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` and
 `finish`; those of the ECO are `eco1-src` (the patches of eco/ applied to a
-copy), `eco1-synth`, `eco1-patch`, `eco1` and `eco1-finish`, with
+copy), `eco1-synth`, `eco1-patch`, `eco1`, `eco1-timing` (threshold
+swaps on the extracted routed ECO) and `eco1-finish`, with
 `eco1-frozen` to write the configuration's [frozen] exceptions from the ECO's
 cell lists. Other targets are `gds`, `clock-reports` and `ir` (with
 `LAYOUT=build/eco1/finish` for the ECO), `views` (with `VIEW_SRC`),
