@@ -260,5 +260,9 @@ again.
    * - make clock-reports
      - clock-pin slew at most 52.1 ps at SS, at ``g_table[2].u_table.off``, 0 pins over 60 ps
 
+runs/layout_eco1.png was drawn by scripts/layout_picture.py from the
+release clone's build/eco1/finish/final.gds, with the layers of ``make
+picture``.
+
 Not run: ``signoff run signoff/mdp_eco1.toml --release``, since the setup
 goal is open.

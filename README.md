@@ -10,6 +10,8 @@ power grid to M9, eight scan chains, clock gating and a March C- memory test.
 
 ![Release 1.0 layout, M3 and M4](runs/layout.png)
 
+![Release 1.1 layout, M3 and M4](runs/layout_eco1.png)
+
 ## Release 1.1
 
 Release 1.1 is release 1.0 with one functional change made as an ECO on
