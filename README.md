@@ -93,13 +93,17 @@ release exactly as it was signed off, views and records included. The outline is
   wires. A post-route resizing of six patch cells reached +75.3 ps on
   estimates, but its route stopped on DRT-1231 at an untouched flop's scan
   enable pin and then did not converge (164 and 821 violations), so it was
-  dropped (runs/eco1.rst). Release 1.1 therefore ends SIGNOFF OPEN and has
-  no release run.
+  dropped (runs/eco1.rst). The best routed figure was +41.2 ps, on the
+  first routed exact patch, which broke the slew limit on 22 pins. Release
+  1.1 therefore ends SIGNOFF OPEN and has no release run.
 - The ECO's exact patch adds 3,409 cells, and its repair 178 buffers,
   against the plan's estimate of about a hundred. Smaller patches that
   reused release 1.0 nets by random signatures were not equivalent. The
   routed ECO reroutes the nets of every cell within 2 um of a new cell too
   (19,815 nets), which lengthens the signal wiring by 23%.
+- flow/eco1_finish.tcl repeats the legalization and neighbour-net steps of
+  flow/eco1.tcl. They were not moved into a shared file, since any edit of
+  flow/eco1.tcl makes the ECO's route run again.
 - The release clone was pulled to later commits three times during its
   passes, and the finish and everything after it were redone in later
   passes of `make signoff` (runs/eco1.rst, section Release clone).
