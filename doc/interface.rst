@@ -251,7 +251,8 @@ specification.
      - training stage 2
      - messages that leave the queue in cycle t+2 or later
    * - aging sweep of the table
-     - stopped as the packet applies, at the end of cycle t+1
+     - stopped at the end of cycle t+2, the first cycle in which the table
+       is off
      - accesses in cycle t+2 or later, and sweep starts in cycle t+1 or
        later
 
@@ -271,9 +272,9 @@ Outcomes
    * - Event
      - Outcome
    * - lookup
-     - No lane requests a bank of Tj, so the lookup neither takes nor loses
-       it, and the bank's record of the last lane conflict does not change.
-       The record shows Tj as not read. Read mask bit j is zero, and so are
+     - Tj's banks are not read, and the record shows Tj as not read. Each
+       bank of Tj holds its lane priority at the reset value, so after Tj is
+       turned on again lane 0 wins the first conflict for each bank. Read mask bit j is zero, and so are
        Tj's index, tag and useful counter (for T0, the T0 index and the T0
        word). Provider and alternate are chosen from the tables that were
        read, by the rules of the specification.
@@ -301,18 +302,23 @@ Outcomes
        gets the entry. The provider write is made if the provider's table
        is on.
    * - violation with T0 off in its stage 1 and no provider in its record
-     - Passes the filter, enters the queue and counts toward the aging start
-       like any violation. It makes no provider write. It allocates as a
-       violation does, with every tagged table counting as longer than the
-       missing provider, and writes nothing when no table qualifies.
+     - Is trained as if T0 were its provider, with the record's T0 index and
+       T0 word (zero in the record of a lookup that did not read T0). It
+       passes the filter, enters the queue and counts toward the aging start
+       like any violation. It allocates as a violation does, with every
+       tagged table counting as longer than T0, and allocates nothing when
+       no table qualifies. Its T0 write request is formed like any base
+       provider update, so it counts as a write to the T0 bank of its index
+       when the two oldest messages are compared, and it is dropped when T0
+       is off in the cycle in which it is formed.
    * - confirmation or commit without a store, with no provider in its
        record
      - Dropped in stage 1, whatever TABLE_OFF holds.
    * - aging sweep of a bank of Tj
      - Neither reads nor writes the bank. A sweep of Tj that is running
-       when the packet applies (the end of cycle t+1) is stopped there, in
-       whichever step it is, and its pointer returns to zero, so it makes
-       no access from cycle t+2. The words that it had not reached are
+       when Tj goes off makes no access from cycle t+2, and is stopped at
+       the end of cycle t+2, in whichever step it is, with its pointer back
+       at zero. The words that it had not reached are
        aged by a later sweep. While Tj is off a sweep start leaves its
        sweeps stopped. A clear start or a reset stops the sweep as in
        release 1.0.
@@ -325,8 +331,12 @@ Outcomes
        after the writes registered by the end of cycle t+1, unless a clear
        or a reset has run since, which leaves it zero. Records of lookups
        made while it was off show it as not read, so it is written only for
-       records from before it was turned off and for lookups that read it
-       after the change. To turn a table on empty, software issues a CLEAR
+       records from before it was turned off, for lookups that read it
+       after the change and, for T0, by a violation that was trained as if
+       T0 were its provider and leaves the queue after T0 is on again. That
+       write follows the base update rule: with the zero T0 index and word
+       of such a record, T0 entry 0 takes the violation's distance with a
+       confidence of one, and entry 512, which shares its word, is cleared. To turn a table on empty, software issues a CLEAR
        on the other lane in the same cycle as the TABLE_OFF packet, or
        earlier while the table is still off.
 
@@ -462,7 +472,9 @@ Where requests meet
    * - two queued messages that share a bank of a table that is off
      - The younger waits a cycle at the head of the queue as in release 1.0,
        because the banks of the two messages are compared before writes to
-       tables that are off are dropped. Neither writes the bank while the
+       tables that are off are dropped. With T0 off, two violations that
+       were trained as if T0 were their provider share bank 0 of T0 in this
+       way when their records hold the zero T0 index. Neither writes the bank while the
        table stays off. The younger writes it if the table is on when the
        younger leaves the queue.
    * - both lanes write TABLE_OFF in one cycle

@@ -1,34 +1,29 @@
 diff -ruN a/rtl/mdp.sv b/rtl/mdp.sv
 --- a/rtl/mdp.sv
 +++ b/rtl/mdp.sv
-@@ -105,6 +105,8 @@
+@@ -105,6 +105,7 @@
    logic                             sweep_start;
    logic [CONF_W-1:0]                threshold;
    logic                             epoch;
 +  logic [NUM_TABLES-1:0]            table_off;
-+  logic [NUM_TABLES-1:0]            table_off_next;
  
    mdp_train u_train (
      .clk           (clk),
-@@ -126,8 +128,10 @@
-     .clear_addr    (clear_addr),
+@@ -127,7 +128,8 @@
      .sweep_stop    (sweep_stop),
      .sweep_start   (sweep_start),
--    .threshold     (threshold),
+     .threshold     (threshold),
 -    .epoch         (epoch)
-+    .threshold      (threshold),
-+    .epoch          (epoch),
-+    .table_off      (table_off),
-+    .table_off_next (table_off_next)
++    .epoch         (epoch),
++    .table_off     (table_off)
    );
  
    // memory test
-@@ -223,6 +227,8 @@
+@@ -223,6 +225,7 @@
        .rst             (rst),
        .scan_en         (scan_en),
        .test_mode       (test_mode),
 +      .off             (table_off[J]),
-+      .off_next        (table_off_next[J]),
        .lookup_valid    (stage2_valid),
        .lookup_index    (lookup_index),
        .lookup_tag      (lookup_tag),
@@ -46,70 +41,110 @@ diff -ruN a/rtl/mdp_pkg.sv b/rtl/mdp_pkg.sv
 diff -ruN a/rtl/mdp_table.sv b/rtl/mdp_table.sv
 --- a/rtl/mdp_table.sv
 +++ b/rtl/mdp_table.sv
-@@ -10,6 +10,10 @@
+@@ -9,6 +9,7 @@
+   input  logic                             rst,
    input  logic                             scan_en,
    input  logic                             test_mode,
- 
-+  // table disable
 +  input  logic                             off,
-+  input  logic                             off_next,
-+
+ 
    // lookups in stage 2
    input  logic [1:0]                       lookup_valid,
-   input  logic [1:0][INDEX_W-1:0]          lookup_index,
-@@ -115,7 +119,7 @@
+@@ -113,7 +114,7 @@
+     assign grant[b][1] = ~busy & request[1] & ~(conflict & ~lane_priority);
+ 
      always_ff @(posedge clk) begin
-       if (rst) begin
+-      if (rst) begin
++      if (rst | off) begin
          lane_priority <= 1'b0;
--      end else if (~busy & conflict) begin
-+      end else if (~busy & ~off & conflict) begin
+       end else if (~busy & conflict) begin
          lane_priority <= ~lane_priority;
-       end
-     end
-@@ -142,8 +146,10 @@
-       assign sweep_write = (state == SWEEP_WRITE) & idle;
+@@ -143,7 +144,7 @@
        assign advance = skip | sweep_write;
  
-+      // a table turned off stops its sweep as the packet applies, so the
-+      // sweep makes no access once the table is off
        always_ff @(posedge clk) begin
 -        if (rst | sweep_stop) begin
-+        if (rst | sweep_stop | off_next) begin
++        if (rst | sweep_stop | off) begin
            state <= SWEEP_STOPPED;
            sweep_pointer <= '0;
          end else if (advance & (sweep_pointer == '1)) begin
-@@ -188,6 +194,7 @@
-         access_addr = write_addr[b];
-         access_wdata = write_data[b];
-       end else if (request[0] | request[1]) begin
-+        access_ce = ~off;
-         access_we = 1'b0;
-         access_addr = grant[b][0] ? lane_word[0] : lane_word[1];
-       end else begin
-@@ -214,7 +221,7 @@
-     if (rst) begin
+@@ -197,7 +198,8 @@
+     end
+ 
+     // memory test mux
+-    assign bank_ce[b] = ~rst & (mbist_active ? mbist_ce : access_ce);
++    // a table that is off keeps only the clear, the registered writes and MBIST
++    assign bank_ce[b] = ~rst & (mbist_active ? mbist_ce : access_ce) & (~off | busy);
+     assign bank_we[b] = mbist_active ? mbist_we : access_we;
+     assign bank_addr[b] = mbist_active ? mbist_addr : access_addr;
+     assign bank_wdata[b] = mbist_active ? {WORD_W{mbist_data}} : access_wdata;
+@@ -211,7 +213,7 @@
+   logic [1:0] lane_bank;
+ 
+   always_ff @(posedge clk) begin
+-    if (rst) begin
++    if (rst | off) begin
        lane_read <= '0;
      end else begin
--      lane_read <= grant[0] | grant[1];
-+      lane_read <= (grant[0] | grant[1]) & {2{~off}};
-     end
-   end
- 
+       lane_read <= grant[0] | grant[1];
 diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
 --- a/rtl/mdp_train.sv
 +++ b/rtl/mdp_train.sv
-@@ -27,7 +27,9 @@
+@@ -27,7 +27,8 @@
    output logic                             sweep_stop,
    output logic                             sweep_start,
    output logic [CONF_W-1:0]                threshold,
 -  output logic                             epoch
 +  output logic                             epoch,
-+  output logic [NUM_TABLES-1:0]            table_off,
-+  output logic [NUM_TABLES-1:0]            table_off_next
++  output logic [NUM_TABLES-1:0]            table_off
  );
  
    localparam int LANES = 2;
-@@ -102,6 +104,8 @@
+@@ -80,6 +81,35 @@
+   logic [LANES-1:0][1:0]          port_kind;
+   logic [LANES-1:0][DIST_W-1:0]   port_distance;
+   logic [LANES-1:0][RECORD_W-1:0] port_record;
++  logic [LANES-1:0][1:0]          trn_kind;
++  logic [LANES-1:0][RECORD_W-1:0] trn_record;
++  logic [LANES-1:0][RECORD_W-1:0] masked_record;
++  logic [NUM_TABLES-1:0]          table_off_next;
++
++  assign trn_kind = {trn1_kind, trn0_kind};
++  assign trn_record = {trn1_record, trn0_record};
++
++  // table disable on a violation's record, with the value in force in its stage 1
++  // A table that is off reads as not read, so the allocation skips it. With T0
++  // off, a violation without a provider takes T0 as its provider, so that it
++  // passes the filter and allocates, and its T0 write is dropped in stage 2.
++  for (genvar lane = 0; lane < LANES; lane++) begin : g_mask
++    logic new_violation;
++    logic base_off;
++
++    assign new_violation = trn_kind[lane] == KIND_VIOLATION;
++    assign base_off = table_off_next[0] && new_violation && trn_record[lane][R_PROV_LSB +: 3] == TABLE_NONE;
++
++    always_comb begin
++      masked_record[lane] = trn_record[lane];
++      for (int i = 1; i <= NUM_TAGGED; i++) begin
++        masked_record[lane][R_MASK_LSB + i] = trn_record[lane][R_MASK_LSB + i] && !(table_off_next[i] && new_violation);
++      end
++      if (base_off) begin
++        masked_record[lane][R_PROV_LSB +: 3] = 3'd0;
++      end
++    end
++  end
+ 
+   always_ff @(posedge clk) begin
+     if (rst) begin
+@@ -92,7 +122,7 @@
+   always_ff @(posedge clk) begin
+     port_kind <= {trn1_kind, trn0_kind};
+     port_distance <= {trn1_distance, trn0_distance};
+-    port_record <= {trn1_record, trn0_record};
++    port_record <= masked_record;
+   end
+ 
+   // stage 1: configuration
+@@ -102,6 +132,8 @@
    logic [LANES-1:0]                 threshold_write;
    logic [LANES-1:0]                 aging_write;
    logic [LANES-1:0]                 config_clear;
@@ -118,7 +153,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    logic [AGING_W-1:0]               aging;
    logic                             clear_start;
  
-@@ -112,6 +116,8 @@
+@@ -112,6 +144,8 @@
      assign threshold_write[lane] = config_valid[lane] && config_addr[lane] == CFG_THRESHOLD;
      assign aging_write[lane] = config_valid[lane] && config_addr[lane] == CFG_AGING;
      assign config_clear[lane] = config_valid[lane] && config_addr[lane] == CFG_CLEAR;
@@ -127,7 +162,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    end
  
    assign clear_start = |config_clear;
-@@ -135,6 +141,24 @@
+@@ -135,6 +169,24 @@
      end
    end
  
@@ -152,35 +187,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        epoch <= 1'b0;
-@@ -198,6 +222,7 @@
-     logic                            trainable;
-     logic                            raise_useful;
-     logic                            no_change;
-+    logic                            base_off;
-     logic [TABLE_W-1:0]              allocate;
-     logic [IDX_W-1:0]                allocate_index;
-     logic [TAG_W-1:0]                allocate_tag;
-@@ -218,7 +243,7 @@
-       assign tag[i] = record[R_TAG_LSB + TAG_W * (i - 1) +: TAG_W];
-       assign useful[i] = record[R_USE_LSB + USE_W * (i - 1) +: USE_W];
-       assign is_provider[i] = provider == TABLE_W'(i);
--      assign candidate[i] = table_read[i] && useful[i] == '0 && provider < TABLE_W'(i);
-+      assign candidate[i] = table_read[i] && useful[i] == '0 && !table_off[i] && (provider < TABLE_W'(i) || base_off);
-     end
- 
-     // provider fields
-@@ -251,7 +276,9 @@
-     assign raise_useful = confirm && same_distance && !provider_base && alternate_differs && provider_useful != USE_MAX;
-     assign saturated = same_distance && provider_confidence == CONF_MAX && !raise_useful;
-     assign no_change = confirm ? saturated : no_store && provider_confidence == '0;
--    assign trainable = record[R_EPOCH] == epoch && provider != TABLE_NONE;
-+    // with T0 off a violation may have no provider, and still allocates
-+    assign base_off = table_off[0] && provider == TABLE_NONE && violation[lane];
-+    assign trainable = record[R_EPOCH] == epoch && (provider != TABLE_NONE || base_off);
-     assign accept[lane] = port_valid[lane] && port_kind[lane] != KIND_CONFIG && !blocked && trainable && !no_change;
- 
-     // allocation in the shortest qualifying table
-@@ -441,6 +468,11 @@
+@@ -441,6 +493,11 @@
  
    // stage 3: write requests
    logic [NUM_BANKS-1:0] write_next;
@@ -192,12 +199,12 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  
    assign write_next = ({NUM_BANKS{leave_first}} & writes[0]) | ({NUM_BANKS{leave_second}} & writes[1]);
  
-@@ -448,7 +480,8 @@
+@@ -448,7 +505,8 @@
      if (rst) begin
        wr_valid <= '0;
      end else begin
 -      wr_valid <= clear_start ? '0 : write_next;
-+      // the table mask stays off the path from the queue head
++      // the table mask joins the clear, off the path from the queue head
 +      wr_valid <= clear_start ? '0 : write_next & ~bank_off;
      end
    end
