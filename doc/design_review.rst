@@ -178,7 +178,11 @@ was written, by working concrete cases through them. A second review read
 only the requirements, the interface description and the specification, and
 checked the specification of TABLE_OFF against the requirements (E7 to
 E12). The fixes are in the specification, the interface description and
-the integration notes.
+the integration notes. When the change was redone as a small patch at pins
+that release 1.0 already has, three outcomes moved, and a third review read
+the requirements, the plan and the restated interface description, and
+worked the restated outcomes and the sweep rule through concrete cases (E13
+to E17). E1 and E9 are superseded by E13 and E14.
 
 .. list-table:: Findings on release 1.1 and capture mode
    :header-rows: 1
@@ -309,3 +313,53 @@ the integration notes.
        violation or confirmation is taken (R+255). The interface description
        and the integration notes state it.
      - ``test=tableoff`` (TABLE_OFF written right after reset)
+   * - E13
+     - A violation without a provider, taken while T0 is off, is trained as
+       if T0 were its provider, so it forms a T0 write request. When T0 is
+       turned on before it leaves the queue, entry 0 of T0 takes its
+       distance and entry 512 is cleared, also after a clear made while T0
+       was off. Two such messages always share bank 0 of T0, so only one
+       leaves the queue in a cycle.
+     - serious
+     - The outcome is stated in full, and T0 is turned on again only with a
+       CLEAR on the other lane in the same cycle, which empties the queue.
+       The halved drain rate of such violations while T0 is off is stated.
+       Keeping no T0 write would need a field of the queue entry at the
+       write requests, on the worst path of release 1.0.
+     - ``test=tableoff`` (T0 turned on with such violations queued, with and
+       without the CLEAR; two such violations at the queue head)
+   * - E14
+     - The sweep row of the stage boundary let sweep starts in cycle t+1 use
+       the new value, while the outcome row kept the sweeps stopped while
+       the table is off in force. For a packet that turns a table on, the
+       two rows gave opposite outcomes for a start in cycle t+1.
+     - serious
+     - Every step uses the value in force. The sweeps of a table are held
+       stopped, pointer at zero, at the end of every cycle in which it is
+       off, and accesses and starts use the new value from cycle t+2.
+     - ``test=tableoff`` (a table turned on in each cycle around a sweep
+       start)
+   * - E15
+     - The lane priority is held at its reset value while a table is off,
+       but the arbitration rows of the interface description and the
+       specification still gave the first conflict after a turn-on to the
+       lane that lost the previous one.
+     - minor
+     - Both rows add that lane 0 wins the first conflict after the table is
+       turned on again.
+     - ``test=tableoff`` (conflict after a table is turned on again)
+   * - E16
+     - The specification still stated the three outcomes of the first form
+       of the change: no provider write for a violation without provider,
+       provider code 7 requesting only its allocation's bank, and the sweeps
+       stopped at the end of cycle t+1.
+     - minor
+     - The specification states the restated outcomes, in its sections on
+       bank arbitration, update rules, queue and writes, and aging.
+     - ``test=tableoff``
+   * - E17
+     - The row on two queued messages sharing a bank of T0 read as if the
+       zero T0 index were a condition, though every such record holds it.
+     - wording
+     - The row says that such a record always holds T0 index 0.
+     - none needed

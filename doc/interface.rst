@@ -251,10 +251,9 @@ specification.
      - training stage 2
      - messages that leave the queue in cycle t+2 or later
    * - aging sweep of the table
-     - stopped at the end of cycle t+2, the first cycle in which the table
-       is off
-     - accesses in cycle t+2 or later, and sweep starts in cycle t+1 or
-       later
+     - held stopped, with its pointer at zero, at the end of every cycle in
+       which the table is off
+     - accesses and sweep starts in cycle t+2 or later
 
 A lookup's stage 3 and its record follow the bank reads that were granted in
 its stage 2, whatever TABLE_OFF holds by then. A message presented in cycle
@@ -310,7 +309,10 @@ Outcomes
        no table qualifies. Its T0 write request is formed like any base
        provider update, so it counts as a write to the T0 bank of its index
        when the two oldest messages are compared, and it is dropped when T0
-       is off in the cycle in which it is formed.
+       is off in the cycle in which it is formed. Software turns T0 on
+       again only together with a CLEAR on the other lane in the same
+       cycle, which empties the queue, so that no such write reaches T0
+       (row Tj turned on again).
    * - confirmation or commit without a store, with no provider in its
        record
      - Dropped in stage 1, whatever TABLE_OFF holds.
@@ -318,7 +320,9 @@ Outcomes
      - Neither reads nor writes the bank. A sweep of Tj that is running
        when Tj goes off makes no access from cycle t+2, and is stopped at
        the end of cycle t+2, in whichever step it is, with its pointer back
-       at zero. The words that it had not reached are
+       at zero. A sweep start in cycle t+1 of a packet that turns Tj off
+       makes no access either, and a start in the last cycle before Tj is
+       on again leaves its sweeps stopped. The words that it had not reached are
        aged by a later sweep. While Tj is off a sweep start leaves its
        sweeps stopped. A clear start or a reset stops the sweep as in
        release 1.0.
@@ -336,7 +340,10 @@ Outcomes
        T0 were its provider and leaves the queue after T0 is on again. That
        write follows the base update rule: with the zero T0 index and word
        of such a record, T0 entry 0 takes the violation's distance with a
-       confidence of one, and entry 512, which shares its word, is cleared. To turn a table on empty, software issues a CLEAR
+       confidence of one, and entry 512, which shares its word, is cleared.
+       A CLEAR on the other lane in the cycle of the packet that turns T0
+       on cancels every queued message, so it is the only way to turn T0
+       on empty. To turn a tagged table on empty, software issues a CLEAR
        on the other lane in the same cycle as the TABLE_OFF packet, or
        earlier while the table is still off.
 
@@ -413,7 +420,8 @@ Where requests meet
      - one read serves both lanes
    * - two lookups in one bank, different words
      - the lane that lost this bank's previous lane conflict reads; lane 0
-       wins the first conflict after reset; the other lane misses the table
+       wins the first conflict after reset and, from release 1.1, the first
+       after the table is turned on again; the other lane misses the table
    * - a lookup and a training write in one bank
      - the write wins; the lookup misses the table
    * - a training write and a later lookup of the same word
@@ -473,8 +481,9 @@ Where requests meet
      - The younger waits a cycle at the head of the queue as in release 1.0,
        because the banks of the two messages are compared before writes to
        tables that are off are dropped. With T0 off, two violations that
-       were trained as if T0 were their provider share bank 0 of T0 in this
-       way when their records hold the zero T0 index. Neither writes the bank while the
+       were trained as if T0 were their provider always share bank 0 of T0
+       in this way, since such a record holds T0 index 0, so only one of
+       them leaves the queue in a cycle. Neither writes the bank while the
        table stays off. The younger writes it if the table is on when the
        younger leaves the queue.
    * - both lanes write TABLE_OFF in one cycle

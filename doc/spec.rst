@@ -240,16 +240,18 @@ priority:
    table selects. When both lanes request the bank for the same word, one
    read serves both. When they request different words, the lane that lost
    this bank's previous conflict between the lanes wins, and lane 0 wins the
-   first conflict after reset. A cycle in which a higher priority takes the
+   first conflict after reset and, from release 1.1, the first after the
+   bank's table is turned on again. A cycle in which a higher priority takes the
    bank is no conflict between the lanes.
 #. The aging sweep of the bank, in a cycle that nobody else uses.
 
 A lookup that loses a table's bank gets no read from that table, and the
 table counts as a miss for that lookup only. The lookup is never stalled.
 
-From release 1.1 a lane makes no request for a bank of a table that
-TABLE_OFF turns off in the lookup's stage 2. The lookup then neither takes
-nor loses the bank, and the table is not read.
+From release 1.1 the bank of a table that TABLE_OFF turns off in the
+lookup's stage 2 is not read, and the table counts as not read for both
+lanes. While the table is off each of its banks holds its lane priority at
+the reset value.
 
 Prediction
 ----------
@@ -403,9 +405,12 @@ confidence 1, useful counter 0 and the valid bit. When no table qualifies,
 nothing is allocated.
 
 From release 1.1 the allocated table must also be on in stage 1 of the
-message. A violation without a provider, which passes the filter only while
-T0 is off, makes no provider write and counts every tagged table as longer
-than the provider. The choice is made once, in stage 1, so an entry whose table
+message. A violation without a provider in its record, taken in stage 1
+while T0 is off, is trained as if T0 were its provider, with the record's
+T0 index and T0 word, which are zero because the lookup did not read T0. It
+therefore passes the filter, counts every tagged table as longer than the
+provider, and forms a T0 write request that the write mask drops while T0
+stays off. The choice is made once, in stage 1, so an entry whose table
 is off by the message's stage 2 is not allocated at all.
 
 A rebuilt tagged word holds the record's tag for its table, the new distance
@@ -429,7 +434,9 @@ stands.
 The write requests of stage 2 are registered per bank, in one write-valid
 register for each bank, and each register belongs to a fixed table. The
 provider code 7 (none) decodes to no bank, so a message without a provider
-requests only the bank of its allocation. From release 1.1 a request to
+requests only the bank of its allocation. A violation trained as if T0 were
+its provider (release 1.1) requests bank 0 of T0, since its T0 index is
+zero. From release 1.1 a request to
 a bank of a table that is off in the cycle of its stage 2 is not
 registered. The mask of a bank is the TABLE_OFF bit of its own table,
 applied beside the clear that cancels the requests, so it needs no select by
@@ -472,10 +479,10 @@ Skipping a word or writing it increments the pointer and goes to read, or
 stops the sweep after word 255. A clear start and a reset stop every sweep
 and return its pointer to zero.
 
-From release 1.1 the sweeps of a table are stopped, and their pointers
-return to zero, at the end of the cycle in which a packet that turns the
-table off applies, so they make no access once the table is off. While the
-table is off a sweep start leaves them stopped. The words that a stopped
+From release 1.1 the sweeps of a table are held stopped, with their
+pointers at zero, at the end of every cycle in which the table is off, and
+the table's banks take no sweep access in such a cycle. A sweep start in a
+cycle in which the table is off leaves them stopped. The words that a stopped
 sweep had not reached are aged by a later sweep.
 
 Table clear

@@ -99,7 +99,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  );
  
    localparam int LANES = 2;
-@@ -80,6 +81,35 @@
+@@ -80,6 +81,33 @@
    logic [LANES-1:0][1:0]          port_kind;
    logic [LANES-1:0][DIST_W-1:0]   port_distance;
    logic [LANES-1:0][RECORD_W-1:0] port_record;
@@ -127,15 +127,13 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
 +      for (int i = 1; i <= NUM_TAGGED; i++) begin
 +        masked_record[lane][R_MASK_LSB + i] = trn_record[lane][R_MASK_LSB + i] && !(table_off_next[i] && new_violation);
 +      end
-+      if (base_off) begin
-+        masked_record[lane][R_PROV_LSB +: 3] = 3'd0;
-+      end
++      masked_record[lane][R_PROV_LSB +: 3] = trn_record[lane][R_PROV_LSB +: 3] & {3{!base_off}};
 +    end
 +  end
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -92,7 +122,7 @@
+@@ -92,7 +120,7 @@
    always_ff @(posedge clk) begin
      port_kind <= {trn1_kind, trn0_kind};
      port_distance <= {trn1_distance, trn0_distance};
@@ -144,7 +142,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    end
  
    // stage 1: configuration
-@@ -102,6 +132,8 @@
+@@ -102,6 +130,8 @@
    logic [LANES-1:0]                 threshold_write;
    logic [LANES-1:0]                 aging_write;
    logic [LANES-1:0]                 config_clear;
@@ -153,7 +151,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    logic [AGING_W-1:0]               aging;
    logic                             clear_start;
  
-@@ -112,6 +144,8 @@
+@@ -112,6 +142,8 @@
      assign threshold_write[lane] = config_valid[lane] && config_addr[lane] == CFG_THRESHOLD;
      assign aging_write[lane] = config_valid[lane] && config_addr[lane] == CFG_AGING;
      assign config_clear[lane] = config_valid[lane] && config_addr[lane] == CFG_CLEAR;
@@ -162,7 +160,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    end
  
    assign clear_start = |config_clear;
-@@ -135,6 +169,24 @@
+@@ -135,6 +167,24 @@
      end
    end
  
@@ -187,7 +185,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        epoch <= 1'b0;
-@@ -441,6 +493,11 @@
+@@ -441,6 +491,11 @@
  
    // stage 3: write requests
    logic [NUM_BANKS-1:0] write_next;
@@ -199,7 +197,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  
    assign write_next = ({NUM_BANKS{leave_first}} & writes[0]) | ({NUM_BANKS{leave_second}} & writes[1]);
  
-@@ -448,7 +505,8 @@
+@@ -448,7 +503,8 @@
      if (rst) begin
        wr_valid <= '0;
      end else begin

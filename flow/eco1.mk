@@ -4,17 +4,17 @@
 ECO1 = $(BUILD)/eco1
 ECO1_DESIGN = designs/mdp_eco1.json
 ECO1_PATCHES = eco/rtl.patch eco/model.patch eco/tb.patch
-# the ECO's detailed route reroutes about 18,000 nets; its thread count is
-# pinned like ROUTE_THREADS, since the router's result depends on it
+# the ECO's detailed route thread count is pinned like ROUTE_THREADS, since
+# the router's result depends on it
 ECO1_ROUTE_THREADS ?= 12
 eco1_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(ECO1_DESIGN))
-ECO1_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(ASAP7)/lib/NLDM/asap7sc7p5t_$(group))) $(ASAP7)/lib/NLDM/fakeram7_256x32.lib
 
-.PHONY: eco1-src eco1-synth eco1-patch eco1 eco1-timing eco1-finish eco1-gds
+.PHONY: eco1-src eco1-synth eco1-patch eco1-proof eco1 eco1-timing eco1-finish eco1-gds
 
 eco1-src: $(ECO1)/src/applied
 eco1-synth: $(ECO1)/synth/mdp.v
-eco1-patch: $(ECO1)/patch/patch.json
+eco1-patch: $(ECO1)/patch/patched.odb
+eco1-proof: $(ECO1)/proof/passed
 eco1: $(ECO1)/route/routed.odb
 eco1-timing: $(ECO1)/timing/swaps.txt
 eco1-finish: $(ECO1)/finish/final.odb $(ECO1)/finish/final.gds
@@ -38,23 +38,30 @@ $(ECO1)/synth/mdp.v: $(ECO1)/synth/inputs.sha
 	$(call run_stage,synth,SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(eco1_files)" yosys -c flow/synth.tcl)
 	@grep -h '^SLVT' $(ECO1)/synth/synth.log
 
-# the patch: changed logic found by simulation against the release 1.0 netlist
-$(ECO1)/patch/inputs.sha: $(ECO1)/synth/mdp.v $(BUILD)/finish/mdp.v FORCE
-	$(call stamp,$(ECO1)/synth/mdp.v $(BUILD)/finish/mdp.v flow/eco_patch.py flow/eco1.mk)
+# the patch: the masks inserted at release 1.0's register and macro pins,
+# placed around the locked start and routed globally
+$(ECO1)/patch/inputs.sha: $(BUILD)/finish/final.odb FORCE
+	$(call stamp,$(BUILD)/finish/final.odb $(BUILD)/finish/final.spef $(FLOW_COMMON) constraints/mdp_func.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_patch.tcl)
 
-$(ECO1)/patch/patch.json: $(ECO1)/patch/inputs.sha
-	@mkdir -p $(@D)
-	@$(PYTHON) flow/eco_patch.py --exact --old $(BUILD)/finish/mdp.v --new $(ECO1)/synth/mdp.v \
-	  --liberty $(ECO1_LIBS) --out $@ > $(@D)/patch.log 2>&1 || { cat $(@D)/patch.log; rm -f $@; exit 1; }
-	@cat $(@D)/patch.log
+$(ECO1)/patch/patched.odb: $(ECO1)/patch/inputs.sha
+	$(call run_stage,patch,ECO_DIR=$(ECO1)/patch ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
+	  $(OPENROAD) flow/eco1_patch.tcl)
 
-# the patch on the routed database, placed around the locked start and
-# routed incrementally
-$(ECO1)/route/inputs.sha: $(ECO1)/patch/patch.json $(BUILD)/finish/final.odb FORCE
-	$(call stamp,$(ECO1)/patch/patch.json $(BUILD)/finish/final.odb $(BUILD)/finish/final.spef $(FLOW_COMMON) constraints/mdp_func.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1.tcl)
+# the placed patch proved equal to the resynthesized patched RTL before routing
+$(ECO1)/proof/inputs.sha: $(ECO1)/patch/patched.odb $(ECO1)/synth/mdp.v FORCE
+	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/synth/mdp.v $(eco1_files) signoff/mdp_eco1.toml)
+
+$(ECO1)/proof/passed: $(ECO1)/proof/inputs.sha
+	@rm -f $@
+	signoff run signoff/mdp_eco1.toml --only equiv,rtl -D layout=patch/patched --out $(ECO1)/proof/signoff -j 4
+	@touch $@
+
+# only the nets that the patch touched are routed again
+$(ECO1)/route/inputs.sha: $(ECO1)/proof/passed $(ECO1)/patch/patched.odb FORCE
+	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/proof/inputs.sha $(FLOW_COMMON) flow/eco1.tcl)
 
 $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
-	$(call run_stage,eco1,ECO_DIR=$(ECO1)/route ECO_LOG=$(ECO1)/route/eco1.log ECO_PATCH=$(ECO1)/patch/patch.tcl.txt ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
+	$(call run_stage,eco1,ECO_DIR=$(ECO1) \
 	  BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -exit -no_init -threads $(ECO1_ROUTE_THREADS) flow/eco1.tcl)
 
 # threshold swaps for the last timing misses, on extracted parasitics
@@ -88,13 +95,13 @@ $(ECO1)/finish/final.gds: $(ECO1)/finish/final.odb $(ECO1)/finish/klayout.lyt
 # the ECO configuration's [frozen] exceptions, from the ECO's own lists
 .PHONY: eco1-frozen check-eco1-frozen
 eco1-frozen: $(ECO1)/finish/final.odb
-	$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/route/cells_added.txt \
-	  --removed $(ECO1)/route/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out signoff/mdp_eco1.frozen.toml
+	$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/patch/cells_added.txt \
+	  --removed $(ECO1)/patch/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out signoff/mdp_eco1.frozen.toml
 
 # the committed exceptions must be those of the ECO just built
 check-eco1-frozen: $(ECO1)/finish/final.odb
-	@$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/route/cells_added.txt \
-	  --removed $(ECO1)/route/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out $(ECO1)/route/frozen.toml > /dev/null
+	@$(PYTHON) flow/eco1_frozen.py --start build/finish/final.odb --added $(ECO1)/patch/cells_added.txt \
+	  --removed $(ECO1)/patch/cells_removed.txt --resized $(ECO1)/finish/cells_resized.txt --out $(ECO1)/route/frozen.toml > /dev/null
 	@cmp -s $(ECO1)/route/frozen.toml signoff/mdp_eco1.frozen.toml || \
 	  { echo "check-eco1-frozen: signoff/mdp_eco1.frozen.toml differs from the ECO just built (make eco1-frozen)"; exit 1; }
 	@echo "check-eco1-frozen: the committed exceptions are the ECO's"

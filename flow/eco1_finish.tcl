@@ -18,8 +18,8 @@ proc read_cells {path} {
   close $handle
   return $cells
 }
-set added [read_cells $eco/route/cells_added.txt]
-set resized [read_cells $eco/route/cells_resized.txt]
+set added [read_cells $eco/patch/cells_added.txt]
+set resized [read_cells $eco/patch/cells_resized.txt]
 
 # threshold swaps from the timing of the routed ECO
 set swaps [read_cells $eco/timing/swaps.txt]
@@ -255,7 +255,7 @@ puts "finish: [llength [[ord::get_db_block] getInsts]] instances, written to $ec
 
 # the worst setup path of the start keeps its cells
 set block [ord::get_db_block]
-set worst [read_cells $eco/route/worst_path_before.txt]
+set worst [read_cells $eco/patch/worst_path_before.txt]
 dict for {name master} $worst {
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {

@@ -39,12 +39,18 @@ def main():
     lines = [HEADER, "[frozen]", f"start = {quoted(arguments.start)}",
              'keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]']
     lines.append("except = [")
-    for name in registers + removed + clock:
-        lines.append(f"  {quoted(name)},")
+    groups = [
+        ("patch stage (flow/eco1_patch.tcl): the TABLE_OFF scan flops, new sinks of the clock tree", registers),
+        ("patch stage: buffers of the start whose loads all moved to the patch", removed),
+        ("finish stage (flow/eco1_finish.tcl): clock leaf buffers of the new flops, moved to SLVT", clock),
+    ]
+    for title, group in groups:
+        if group:
+            lines.append(f"  # {title}")
+            lines.extend(f"  {quoted(name)}," for name in group)
     lines.append("]")
-    lines.append('reason = "the ECO adds the TABLE_OFF register (one scan flop on each of seven chains, on the free-running clock) '
-                 'and its logic, removes the gates of the start that the change left without loads, '
-                 'and moves the clock leaf buffers of the new flops to SLVT"')
+    lines.append('reason = "the TABLE_OFF flops are new clock sinks; a start buffer whose loads all moved to the patch is removed; '
+                 'the clock leaf buffers of the new flops take their SLVT twins, with the same footprint and pins"')
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print(f"eco1_frozen: {len(added)} added ({len(registers)} registers), {len(removed)} removed, "

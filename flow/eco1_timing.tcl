@@ -23,7 +23,7 @@ puts "timing: routed ECO before swaps, setup [format %.1f [sta::time_sta_ui [sta
 # the patch again. A flavour of the same cell keeps footprint and pins. The
 # start's worst setup path keeps its cells.
 set kept [dict create]
-set handle [open $eco/route/worst_path_before.txt]
+set handle [open $eco/patch/worst_path_before.txt]
 while {[gets $handle line] >= 0} {
   dict set kept [lindex [split $line " "] 0] 1
 }

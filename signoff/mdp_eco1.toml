@@ -2,9 +2,13 @@ include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml", "signoff/mdp_ec
 design = "designs/mdp_eco1.json"
 patience = 3
 
+# the proof before routing reads the placed patch (-D layout=patch/patched)
+[vars]
+layout = "finish/final"
+
 [files]
 synth = "build/eco1/synth/mdp.v"
-odb = "build/eco1/finish/final.odb"
+odb = "build/eco1/$layout.odb"
 gds = "build/eco1/finish/final.gds"
 
 # hand-off views: the committed abstract and timing models equal the ones
@@ -18,16 +22,33 @@ committed = "views/mdp_*.lib"
 built = "build/views/mdp_*.lib"
 
 # the ECO's own targets
-# size: the exact patch as computed before layout (3,409 cells with the
-# seven registers) and the buffers of its timing repair before routing (178
-# on the placed trial), against the plan's estimate of about a hundred; the
-# bar was 3,500 until the routed patch showed that it needs that repair
-# (runs/eco1.rst)
+# size: the patch of the TABLE_OFF change, its seven flops and its repair
+# buffers, against the plan's estimate of about a hundred cells
 [[goal]]
 figure = "cells_added"
-max = 3700
+max = 300
+
+# start cells removed: only buffers whose loads all moved to the patch
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+# nets routed again: the patch's own nets and those whose pins it moved
+[[goal]]
+figure = "nets_rerouted"
+max = 1500
+
+# signal wire within 2% of release 1.0's 247,416 um
+[[goal]]
+figure = "wire_length_um"
+max = 252365
 
 # setup at SS within 10 ps of release 1.0's +77.5 ps
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.0675
+
+# hold at or above zero at every corner and in every mode
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
