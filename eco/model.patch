@@ -38,20 +38,52 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
          word[n] = word_of(lane_index(n, table_number));
        end
  
-@@ -671,9 +675,27 @@
+@@ -443,6 +447,8 @@
+           grant[winner][table_number] = 1'b1;
+         end
+         bank_addr[b] = word[winner];
++      end else if (b >= 2 && table_off[table_number]) begin
++        bank_ce[b] = 1'b0;
+       end else if (b >= 2 && sweep_state[b] == SWEEP_READ) begin
+         bank_ce[b] = 1'b1;
+         bank_addr[b] = sweep_pointer[b];
+@@ -473,10 +479,11 @@
+     end
+   end
+ 
+-  // arbitration state: the loser of a lane conflict wins the next one
++  // arbitration state: the loser of a lane conflict wins the next one, and
++  // lane 0 the first one after reset or after the table was off
+   always_ff @(posedge core_clk) begin
+     for (int b = 0; b < NUM_BANKS; b++) begin
+-      if (reset) begin
++      if (reset || table_off[b / 2]) begin
+         conflict_priority[b] <= 1'b0;
+       end else if (bank_conflict[b]) begin
+         conflict_priority[b] <= !conflict_priority[b];
+@@ -671,9 +678,36 @@
                || new_useful != old_useful;
    endfunction
  
++  // With T0 off in stage 1 a violation without a provider is queued with T0
++  // as its provider, so that it is trained from the record's T0 index and
++  // word like any base update.
++  function automatic record_t trained_record(logic [1:0] kind, record_t r,
++                                             logic [NUM_TABLES-1:0] off);
++    if (kind == KIND_VIOLATION && rec_provider(r) == TABLE_NONE && off[0]) begin
++      r[R_PROV_LSB +: 3] = 3'd0;
++    end
++    return r;
++  endfunction
++
 +  // The allocation target is chosen once, in stage 1, from the tables that are
-+  // on then. A violation without a provider counts every tagged table as longer.
++  // on then.
 +  function automatic logic [2:0] allocation_choice(logic [1:0] kind, record_t r,
 +                                                   logic [NUM_TABLES-1:0] off);
-+    int first;
 +    if (kind != KIND_VIOLATION) begin
 +      return TABLE_NONE;
 +    end
-+    first = rec_provider(r) == TABLE_NONE ? 1 : int'(rec_provider(r)) + 1;
-+    for (int i = first; i <= NUM_TAGGED; i++) begin
++    for (int i = int'(rec_provider(r)) + 1; i <= NUM_TAGGED; i++) begin
 +      if (rec_read(r, i) && rec_useful(r, i) == 0 && !off[i]) begin
 +        return 3'(i);
 +      end
@@ -67,25 +99,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
                                           output write_t allocate_write);
      logic [2:0]        provider;
      logic [DIST_W-1:0] new_distance;
-@@ -686,7 +708,7 @@
- 
-     provider_write = '0;
-     allocate_write = '0;
--    provider_write.valid = 1'b1;
-+    provider_write.valid = provider != TABLE_NONE;
-     if (provider == 0) begin
-       logic [BASE_IDX_W-1:0] index;
-       index = rec_base_index(r);
-@@ -694,7 +716,7 @@
-       provider_write.addr = word_of(index);
-       provider_write.data = r[R_BASE_LSB +: WORD_W];
-       provider_write.data[16 * int'(index[9]) +: 16] = {6'b0, new_distance, new_confidence};
--    end else begin
-+    end else if (provider != TABLE_NONE) begin
-       logic [BASE_IDX_W-1:0] index;
-       index = BASE_IDX_W'(rec_index(r, int'(provider)));
-       provider_write.bank = bank_of(int'(provider), index);
-@@ -703,28 +725,27 @@
+@@ -703,28 +737,28 @@
                               new_useful, 1'b1, 8'b0};
      end
  
@@ -118,6 +132,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
 +  logic [3:0]            aging_next;
 +  logic [NUM_TABLES-1:0] table_off_next;
 +  logic [1:0]            enter;
++  record_t               lane_record [2];
 +  logic [2:0]            lane_allocation [2];
 +  int                    violations_entering;
  
@@ -128,7 +143,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
    int                queue_count;
  
    always_comb begin
-@@ -733,6 +754,7 @@
+@@ -733,6 +767,7 @@
  
      threshold_next = threshold;
      aging_next = aging;
@@ -136,7 +151,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
      clear_start = 1'b0;
      for (int n = 0; n < 2; n++) begin
        if (train_valid_s0[n] && train_kind_s0[n] == KIND_CONFIG && !mbist_en) begin
-@@ -740,6 +762,7 @@
+@@ -740,6 +775,7 @@
            CFG_THRESHOLD: threshold_next = train_record_s0[n][6:4];
            CFG_AGING: aging_next = train_record_s0[n][7:4];
            CFG_CLEAR: clear_start = 1'b1;
@@ -144,7 +159,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
            default: ;
          endcase
        end
-@@ -755,8 +778,10 @@
+@@ -755,8 +791,11 @@
        offer[n] = train_valid_s0[n] && train_kind_s0[n] != KIND_CONFIG
                   && !clear_run && !clear_start && !mbist_en
                   && train_record_s0[n][R_EPOCH] == epoch
@@ -152,11 +167,12 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
 +                 && (rec_provider(train_record_s0[n]) != TABLE_NONE
 +                     || (train_kind_s0[n] == KIND_VIOLATION && table_off[0]))
                   && (train_kind_s0[n] == KIND_VIOLATION || changed);
-+      lane_allocation[n] = allocation_choice(train_kind_s0[n], train_record_s0[n], table_off);
++      lane_record[n] = trained_record(train_kind_s0[n], train_record_s0[n], table_off);
++      lane_allocation[n] = allocation_choice(train_kind_s0[n], lane_record[n], table_off);
      end
  
      // free entries as at the start of the cycle
-@@ -780,9 +805,9 @@
+@@ -780,9 +819,9 @@
    write_t second_writes [2];
  
    always_comb begin
@@ -168,7 +184,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
                     second_writes[0], second_writes[1]);
      leave_first = queue_count >= 1;
      leave_second = queue_count >= 2;
-@@ -804,6 +829,7 @@
+@@ -804,6 +843,7 @@
      if (reset) begin
        threshold <= 3'd1;
        aging <= 4'd10;
@@ -176,7 +192,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        epoch <= 1'b0;
        clear_run <= !mbist_en;
        clear_word <= '0;
-@@ -815,15 +841,17 @@
+@@ -815,15 +855,17 @@
          write_data[b] <= '0;
        end
      end else begin
@@ -199,7 +215,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
  
        // clear
        if (clear_start) begin
-@@ -837,18 +865,18 @@
+@@ -837,18 +879,18 @@
          end
        end
  
@@ -221,7 +237,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
              write_valid[second_writes[a].bank] <= 1'b1;
              write_addr[second_writes[a].bank] <= second_writes[a].addr;
              write_data[second_writes[a].bank] <= second_writes[a].data;
-@@ -866,11 +894,13 @@
+@@ -866,18 +908,21 @@
          kinds[e] = '0;
          distances[e] = '0;
          records[e] = '0;
@@ -235,15 +251,16 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
          count++;
        end
        for (int n = 0; n < 2; n++) begin
-@@ -878,6 +908,7 @@
+         if (enter[n]) begin
            kinds[count] = train_kind_s0[n];
            distances[count] = train_distance_s0[n];
-           records[count] = train_record_s0[n];
+-          records[count] = train_record_s0[n];
++          records[count] = lane_record[n];
 +          allocations[count] = lane_allocation[n];
            count++;
          end
        end
-@@ -888,6 +919,7 @@
+@@ -888,6 +933,7 @@
          queue_kind[e] <= e < count ? kinds[e] : '0;
          queue_distance[e] <= e < count ? distances[e] : '0;
          queue_record[e] <= e < count ? records[e] : '0;
@@ -251,22 +268,33 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        end
        queue_count <= count;
  
-@@ -899,13 +931,16 @@
+@@ -899,19 +945,27 @@
  
    // aging sweeps of the tagged banks
  
 -  assign sweep_start = aging_count + violations_entering >= (1 << aging);
 +  assign sweep_start = violations_entering > 0 && aging_count + violations_entering >= (1 << aging);
  
-+  // the sweeps of a table follow the TABLE_OFF value that this cycle's packet
-+  // applies, not the one in force, so that they stop as the packet applies and
-+  // a start in the same cycle already sees the new value
++  // A sweep of a table that is off makes no access and stops at the end of
++  // the cycle. A start takes the TABLE_OFF value that this cycle's packet
++  // applies, so one in the last cycle off already starts the sweep.
    always_ff @(posedge core_clk) begin
      for (int b = 2; b < NUM_BANKS; b++) begin
        logic advance;
++      logic start;
        advance = 1'b0;
--      if (reset || clear_start) begin
-+      if (reset || clear_start || table_off_next[b / 2]) begin
++      start = sweep_start && !table_off_next[b / 2];
+       if (reset || clear_start) begin
          sweep_state[b] <= SWEEP_STOP;
          sweep_pointer[b] <= '0;
++      end else if (table_off[b / 2]) begin
++        sweep_state[b] <= start ? SWEEP_READ : SWEEP_STOP;
++        sweep_pointer[b] <= '0;
        end else begin
+         case (sweep_state[b])
+           SWEEP_STOP: begin
+-            if (sweep_start) begin
++            if (start) begin
+               sweep_state[b] <= SWEEP_READ;
+             end
+           end

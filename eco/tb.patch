@@ -189,7 +189,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
        endcase
      end
      if (chance(clear_percent)) begin
-@@ -1955,6 +2046,493 @@
+@@ -1955,6 +2046,716 @@
      read_back();
    endtask
  
@@ -267,11 +267,12 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +  localparam int SWEEP_WRITES = 'b1_0000;
 +
 +  // a violation in cycle s, which starts the sweeps in cycle s + 1 at AGING 0,
-+  // and a TABLE_OFF packet on the other lane in cycle s + offset; bit k of
-+  // reads and writes is set for an access to the bank in cycle s + k
++  // and a TABLE_OFF packet on the other lane in cycle s + offset, followed
++  // by one that turns every table on when one_cycle is set; bit k of reads and
++  // writes is set for an access to the bank in cycle s + k
 +  task automatic sweep_around(int offset, bit packet, logic [NUM_TABLES-1:0] mask, int bank,
 +                              logic epoch, output int reads, output int writes,
-+                              output logic [ADDR_W-1:0] first);
++                              output logic [ADDR_W-1:0] first, input bit one_cycle = 1'b0);
 +    int lane;
 +    int unsigned count;
 +    lane = (offset + 4) % 2;
@@ -295,6 +296,9 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +      if (packet && c == offset) begin
 +        set_table_off(1 - lane, mask);
 +      end
++      if (packet && one_cycle && c == offset + 1) begin
++        set_table_off(1 - lane, '0);
++      end
 +      if (c == 0) begin
 +        send_message(lane, KIND_VIOLATION, 7'd1, made_record(0, 10'h1fe, 2, 0, epoch));
 +      end
@@ -314,8 +318,97 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    expect_true(rec_provider(r) == 3 && rec_useful(r, 3) == 3, "a useful entry in word 0 of bank 7");
 +  endtask
 +
++  // cycles of a packet turning T0 on, counted from a violation's cycle; 0,
++  // the one whose T0 write lands, comes last
++  localparam int T0_ON_OFFSETS [4] = '{-1, 1, 2, 0};
++
++  // the lane that wins the next lane conflict in each bank
++  logic [NUM_BANKS-1:0] lane1_wins;
++
++  // a lane conflict in both banks of every table that is on: lane 0 looks up
++  // PC 'h100 or 'h101 and lane 1 another word of the same bank
++  task automatic conflict_round(logic [NUM_TABLES-1:0] off, string when);
++    int issued [2];
++    for (int bank = 0; bank < 2; bank++) begin
++      next_cycle();
++      lookup(0, 40'h100 | PC_W'(bank), issued[bank]);
++      lookup(1, 40'h102 | PC_W'(bank), issued[bank]);
++    end
++    wait_result(issued[1]);
++    for (int bank = 0; bank < 2; bank++) begin
++      logic [NUM_TABLES-1:0] lane0_read;
++      logic [NUM_TABLES-1:0] lane1_read;
++      lane0_read = rec_mask(result_record[0][issued[bank] % RING]);
++      lane1_read = rec_mask(result_record[1][issued[bank] % RING]);
++      for (int j = 0; j < NUM_TABLES; j++) begin
++        int b;
++        b = 2 * j + bank;
++        if (off[j]) begin
++          expect_true(!lane0_read[j] && !lane1_read[j],
++                      $sformatf("%s: neither lane reads bank %0d of T%0d", when, bank, j));
++        end else begin
++          expect_true(lane0_read[j] == !lane1_wins[b] && lane1_read[j] == lane1_wins[b],
++                      $sformatf("%s: lane %0d wins bank %0d of T%0d, the lanes read %b and %b",
++                                when, lane1_wins[b], bank, j, lane0_read[j], lane1_read[j]));
++          lane1_wins[b] = !lane1_wins[b];
++        end
++      end
++    end
++  endtask
++
++  // two violations sent together in cycle s, with a packet turning T0 on in
++  // cycle s + 1 when asked; gives the cycle s + k of the first write to T0
++  // bank 0 and to the T1 bank of each message (or -1), and the T0 writes
++  task automatic violation_pair(record_t older, record_t younger, bit t0_on, output int t0_write,
++                                output int older_write, output int younger_write,
++                                output int t0_count);
++    int start;
++    int older_bank;
++    int younger_bank;
++    int unsigned t0_base;
++    int unsigned bank0_base;
++    int unsigned older_base;
++    int unsigned younger_base;
++    older_bank = 2 + int'(rec_index(older, 1)[0]);
++    younger_bank = 2 + int'(rec_index(younger, 1)[0]);
++    t0_write = -1;
++    older_write = -1;
++    younger_write = -1;
++
++    next_cycle();
++    send_message(0, KIND_VIOLATION, 7'd30, older);
++    send_message(1, KIND_VIOLATION, 7'd31, younger);
++    start = now;
++    t0_base = mdp_macro_log::writes[0] + mdp_macro_log::writes[1];
++    bank0_base = mdp_macro_log::writes[0];
++    older_base = mdp_macro_log::writes[older_bank];
++    younger_base = mdp_macro_log::writes[younger_bank];
++    for (int k = 1; k <= 8; k++) begin
++      next_cycle();
++      if (k == 1 && t0_on) begin
++        set_table_off(0, '0);
++      end
++      if (t0_write < 0 && mdp_macro_log::writes[0] != bank0_base) begin
++        t0_write = now - 1 - start;
++      end
++      if (older_write < 0 && mdp_macro_log::writes[older_bank] != older_base) begin
++        older_write = now - 1 - start;
++      end
++      if (younger_write < 0 && mdp_macro_log::writes[younger_bank] != younger_base) begin
++        younger_write = now - 1 - start;
++      end
++    end
++    t0_count = int'(mdp_macro_log::writes[0] + mdp_macro_log::writes[1] - t0_base);
++  endtask
++
 +  task automatic test_tableoff();
 +    logic [PC_W-1:0] pc;
++    logic [PC_W-1:0] other_pc;
++    record_t base;
++    int t0_write;
++    int older_write;
++    int younger_write;
++    int t0_count;
 +    logic [PC_W-1:0] held_pc;
 +    record_t r;
 +    record_t held;
@@ -334,13 +427,42 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    fresh_next = 40'h3f;
 +    held_pc = '0;
 +
-+    // T0 off from empty tables: a violation without a provider allocates
++    // lane 0 wins the first lane conflict after reset, and again in each
++    // bank of a table that was off, even for one cycle
++    lane1_wins = '0;
++    conflict_round('0, "after reset");
++    for (int round = 0; round < 2; round++) begin
++      logic [NUM_TABLES-1:0] mask;
++      mask = round == 0 ? 7'b101_0101 : 7'b010_1010;
++      turn_off(mask);
++      conflict_round(mask, $sformatf("TABLE_OFF %b", mask));
++      turn_off('0);
++      for (int j = 0; j < NUM_TABLES; j++) begin
++        if (mask[j]) begin
++          lane1_wins[2 * j +: 2] = 2'b00;
++        end
++      end
++      conflict_round('0, $sformatf("after TABLE_OFF %b", mask));
++    end
++    next_cycle();
++    set_table_off(0, '1);
++    next_cycle();
++    set_table_off(1, '0);
++    run_cycles(3);
++    lane1_wins = '0;
++    conflict_round('0, "after every table was off for one cycle");
++
++    // T0 off from empty tables: a violation without a provider allocates,
++    // and its T0 write is dropped
 +    turn_off(7'b000_0001);
 +    pc = fresh_pc();
 +    probe(pc, r);
 +    expect_true(rec_provider(r) == int'(TABLE_NONE) && rec_mask(r) == 7'b111_1110 && !last_hit(),
 +                "with T0 off a lookup of empty tables has no provider");
++    count = mdp_macro_log::writes[0] + mdp_macro_log::writes[1];
 +    train_and_settle(KIND_VIOLATION, 7'd5, r);
++    expect_true(mdp_macro_log::writes[0] + mdp_macro_log::writes[1] == count,
++                "no T0 write while T0 is off");
 +    probe(pc, r);
 +    expect_true(rec_provider(r) == 1 && rec_pdist(r) == 5 && rec_pconf(r) == 1
 +                && rec_alternate(r) == int'(TABLE_NONE) && last_hit(),
@@ -350,6 +472,83 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    expect_true(rec_provider(r) == 2 && rec_pdist(r) == 9 && rec_alternate(r) == 1
 +                && rec_adist(r) == 5 && int'(r[R_ACONF_LSB +: CONF_W]) == 0,
 +                "with T0 off the next violation lowers T1 and allocates in T2");
++
++    // two such violations share bank 0 of T0 through their zero T0 index, so
++    // the younger leaves the queue a cycle later
++    pc = fresh_pc();
++    if (pc[0]) begin
++      pc = fresh_pc();
++    end
++    other_pc = fresh_pc();
++    probe(pc, r);
++    probe(other_pc, queued);
++    expect_true(rec_provider(r) == int'(TABLE_NONE) && rec_provider(queued) == int'(TABLE_NONE)
++                && rec_base_index(r) == '0 && rec_base_word(queued) == '0,
++                "records without a provider and without T0 fields");
++    violation_pair(r, queued, 1'b0, t0_write, older_write, younger_write, t0_count);
++    expect_true(older_write == 3 && younger_write == 4 && t0_count == 0,
++                $sformatf("with T0 off the pair writes T1 in cycles s+%0d and s+%0d, not s+3 and s+4, and T0 %0d times",
++                          older_write, younger_write, t0_count));
++    probe(pc, r);
++    probe(other_pc, queued);
++    expect_true(rec_provider(r) == 1 && rec_pdist(r) == 30 && rec_provider(queued) == 1
++                && rec_pdist(queued) == 31, "both violations of the pair allocate in T1");
++
++    // T0 on again holds none of the dropped writes; entries 0 and 512 then
++    // take confidence 1
++    turn_off('0);
++    probe(40'h000, base);
++    expect_true(rec_provider(base) == 0 && rec_base_word(base) == '0,
++                "T0 holds nothing of the violations trained while it was off");
++    probe(40'h200, base);
++    train_and_settle(KIND_CONFIRM, 7'd0, base);
++    probe(40'h000, base);
++    train_and_settle(KIND_CONFIRM, 7'd0, base);
++    probe(40'h000, base);
++    expect_true(rec_base_word(base) == 32'h0001_0001, "entries 0 and 512 of T0 at confidence 1");
++
++    // T0 turned on around such a violation: trained as a T0 update when T0
++    // is off in its stage 1, written when T0 is on in its stage 2
++    foreach (T0_ON_OFFSETS[k]) begin
++      int offset;
++      offset = T0_ON_OFFSETS[k];
++      turn_off(7'b000_0001);
++      pc = fresh_pc();
++      probe(pc, r);
++      message_around(offset, KIND_VIOLATION, 7'd21, r, '0);
++      run_cycles(6);
++      probe(40'h000, base);
++      expect_true(rec_base_word(base) == (offset == 0 ? 32'h0000_00a9 : 32'h0001_0001),
++                  $sformatf("T0 on %0d cycles from a violation without a provider: T0 word 0 is %h",
++                            offset, rec_base_word(base)));
++      probe(pc, r);
++      expect_true(offset < 0 ? rec_provider(r) == 0 && rec_pconf(r) == 0
++                             : rec_provider(r) == 1 && rec_pdist(r) == 21,
++                  $sformatf("T0 on %0d cycles from a violation without a provider: provider T%0d",
++                            offset, rec_provider(r)));
++    end
++
++    // a pair with T0 turned on in the next cycle: the older leaves the queue
++    // while T0 is off, the younger a cycle later and writes T0
++    probe(40'h200, base);
++    train_and_settle(KIND_CONFIRM, 7'd0, base);
++    turn_off(7'b000_0001);
++    pc = fresh_pc();
++    if (pc[0]) begin
++      pc = fresh_pc();
++    end
++    other_pc = fresh_pc();
++    probe(pc, r);
++    probe(other_pc, queued);
++    violation_pair(r, queued, 1'b1, t0_write, older_write, younger_write, t0_count);
++    expect_true(older_write == 3 && younger_write == 4 && t0_write == 4 && t0_count == 1,
++                $sformatf("with T0 on from s+3 the pair writes T1 in s+%0d and s+%0d and T0 %0d times from s+%0d, not in s+3, s+4 and once from s+4",
++                          older_write, younger_write, t0_count, t0_write));
++    probe(40'h000, base);
++    expect_true(rec_base_word(base) == 32'h0000_00f9,
++                $sformatf("the younger gives T0 entry 0 its distance at confidence 1 and clears entry 512: word %h",
++                          rec_base_word(base)));
++    turn_off(7'b000_0001);
 +
 +    // commits of records without a provider are still dropped
 +    pc = fresh_pc();
@@ -427,6 +626,30 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +                            offset));
 +      probe(40'h001, r);
 +      expect_true(rec_useful(r, 3) == 2 - lowered, "the next sweep lowers word 0 of bank 7");
++    end
++
++    // T3 off for the one cycle s + offset + 2: the sweep makes no access from
++    // that cycle on, and stays stopped once T3 is on again
++    for (int offset = 0; offset <= 5; offset++) begin
++      int lowered;
++      make_swept_entry(epoch);
++      sweep_around(offset, 1'b1, 7'b000_1000, 7, epoch, reads, writes, address, 1'b1);
++      want = offset >= 1 ? (1 << (offset + 2)) - 1 : 0;
++      expect_true(reads == (SWEEP_READS & want) && writes == (SWEEP_WRITES & want),
++                  $sformatf("T3 off for cycle s+%0d of a sweep: reads %0b and writes %0b, not %0b and %0b",
++                            offset + 2, reads, writes, SWEEP_READS & want, SWEEP_WRITES & want));
++      count = mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7];
++      run_cycles(20);
++      expect_true(mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7] == count,
++                  "the sweeps of T3 stay stopped after one cycle off");
++      lowered = offset >= 3 ? 1 : 0;
++      probe(40'h001, r);
++      expect_true(rec_provider(r) == 3 && rec_useful(r, 3) == 3 - lowered,
++                  $sformatf("T3 off for cycle s+%0d of a sweep: useful counter %0d", offset + 2, 3 - lowered));
++      sweep_around(0, 1'b0, '0, 7, epoch, reads, writes, address);
++      expect_true(reads == SWEEP_READS && writes == SWEEP_WRITES && address == '0,
++                  $sformatf("after T3 off for cycle s+%0d of a sweep, the next start sweeps from word 0",
++                            offset + 2));
 +    end
 +
 +    // T3 turned on in each cycle around a sweep start: the start of cycle
@@ -683,7 +906,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
    task automatic test_random(int seed);
      make_hot_set(32 + below(16), 1'b0);
      pattern_branches = 1'b1;
-@@ -1962,13 +2540,20 @@
+@@ -1962,13 +2763,20 @@
      pool_reach = 48;
      pool_age_min = 2;
      reset_and_clear();
@@ -707,7 +930,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          pulse_reset(4 + below(4));
        end
      end
-@@ -2016,6 +2601,8 @@
+@@ -2016,6 +2824,8 @@
      junk = 1'b1;
      pattern_branches = 1'b0;
      workload_pairs = 1'b0;
@@ -716,7 +939,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
      pool_age_min = 2;
      pool_reach = 32;
      set_traffic(0, 0, 0, 0, 0, 0, 0, 0);
-@@ -2027,6 +2614,7 @@
+@@ -2027,6 +2837,7 @@
          result_hit[n][k] = 1'b0;
          result_distance[n][k] = '0;
          result_record[n][k] = '0;
@@ -724,7 +947,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          issued_valid[n][k] = 1'b0;
          issued_pc[n][k] = '0;
        end
-@@ -2092,6 +2680,7 @@
+@@ -2092,6 +2903,7 @@
        "mbist": test_mbist();
        "aging": test_aging();
        "testmode": test_testmode();
