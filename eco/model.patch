@@ -268,33 +268,26 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        end
        queue_count <= count;
  
-@@ -899,19 +945,27 @@
+@@ -899,8 +945,11 @@
  
    // aging sweeps of the tagged banks
  
 -  assign sweep_start = aging_count + violations_entering >= (1 << aging);
 +  assign sweep_start = violations_entering > 0 && aging_count + violations_entering >= (1 << aging);
  
-+  // A sweep of a table that is off makes no access and stops at the end of
-+  // the cycle. A start takes the TABLE_OFF value that this cycle's packet
-+  // applies, so one in the last cycle off already starts the sweep.
++  // A sweep of a table that is off makes no access and is held stopped at the
++  // end of the cycle. A start sees the TABLE_OFF value in force, so one in the
++  // last cycle off leaves the sweep stopped.
    always_ff @(posedge core_clk) begin
      for (int b = 2; b < NUM_BANKS; b++) begin
        logic advance;
-+      logic start;
-       advance = 1'b0;
-+      start = sweep_start && !table_off_next[b / 2];
+@@ -908,6 +957,9 @@
        if (reset || clear_start) begin
          sweep_state[b] <= SWEEP_STOP;
          sweep_pointer[b] <= '0;
 +      end else if (table_off[b / 2]) begin
-+        sweep_state[b] <= start ? SWEEP_READ : SWEEP_STOP;
++        sweep_state[b] <= SWEEP_STOP;
 +        sweep_pointer[b] <= '0;
        end else begin
          case (sweep_state[b])
            SWEEP_STOP: begin
--            if (sweep_start) begin
-+            if (start) begin
-               sweep_state[b] <= SWEEP_READ;
-             end
-           end

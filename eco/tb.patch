@@ -189,7 +189,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
        endcase
      end
      if (chance(clear_percent)) begin
-@@ -1955,6 +2046,716 @@
+@@ -1955,6 +2046,749 @@
      read_back();
    endtask
  
@@ -550,6 +550,31 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +                          rec_base_word(base)));
 +    turn_off(7'b000_0001);
 +
++    // T0 turned on together with a CLEAR while such violations are queued:
++    // the clear cancels them, so T0 comes back empty
++    pc = fresh_pc();
++    probe(pc, r);
++    for (int k = 0; k < 4; k++) begin
++      next_cycle();
++      send_message(0, KIND_VIOLATION, 7'(50 + k), r);
++      send_message(1, KIND_VIOLATION, 7'(60 + k), r);
++    end
++    next_cycle();
++    set_table_off(1, '0);
++    send_config(0, CFG_CLEAR, 16'd0);
++    expect_true(model.queue_count >= 2, "violations without a provider are queued when T0 is turned on");
++    run_cycles(3);
++    expect_true(model.clear_run, "the CLEAR runs");
++    wait_clear();
++    run_cycles(2);
++    probe(40'h000, base);
++    expect_true(rec_provider(base) == 0 && rec_base_word(base) == '0,
++                $sformatf("T0 turned on with a CLEAR holds no write of the queued violations: word %h",
++                          rec_base_word(base)));
++    probe(pc, r);
++    expect_true(rec_provider(r) == 0 && rec_mask(r) == '1, "T0 turned on with a CLEAR is read again");
++    turn_off(7'b000_0001);
++
 +    // commits of records without a provider are still dropped
 +    pc = fresh_pc();
 +    probe(pc, r);
@@ -653,17 +678,25 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
 +    end
 +
 +    // T3 turned on in each cycle around a sweep start: the start of cycle
-+    // s + 1 starts the sweep when the packet applies in that cycle or earlier
++    // s + 1 starts the sweep only when T3 is on in that cycle, which takes a
++    // packet of cycle s - 1 or earlier
 +    for (int offset = -2; offset <= 2; offset++) begin
 +      make_swept_entry(epoch);
 +      turn_off(7'b000_1000);
 +      sweep_around(offset, 1'b1, '0, 7, epoch, reads, writes, address);
-+      want = offset <= 0 ? -1 : 0;
++      want = offset <= -1 ? -1 : 0;
 +      expect_true(reads == (SWEEP_READS & want) && writes == (SWEEP_WRITES & want),
-+                  $sformatf("T3 on %0d cycles from a sweep start: reads %0b and writes %0b", offset, reads, writes));
++                  $sformatf("T3 on %0d cycles from a sweep start: reads %0b and writes %0b, not %0b and %0b",
++                            offset, reads, writes, SWEEP_READS & want, SWEEP_WRITES & want));
++      if (want == 0) begin
++        count = mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7];
++        run_cycles(20);
++        expect_true(mdp_macro_log::accesses[6] + mdp_macro_log::accesses[7] == count,
++                    $sformatf("T3 on %0d cycles from a sweep start: the sweeps of T3 stay stopped", offset));
++      end
 +      probe(40'h001, r);
-+      expect_true(rec_useful(r, 3) == (offset <= 0 ? 2 : 3),
-+                  $sformatf("T3 on %0d cycles from a sweep start: useful counter", offset));
++      expect_true(rec_useful(r, 3) == (offset <= -1 ? 2 : 3),
++                  $sformatf("T3 on %0d cycles from a sweep start: useful counter %0d", offset, rec_useful(r, 3)));
 +    end
 +    next_cycle();
 +    send_config(0, CFG_AGING, 16'd10);
@@ -906,7 +939,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
    task automatic test_random(int seed);
      make_hot_set(32 + below(16), 1'b0);
      pattern_branches = 1'b1;
-@@ -1962,13 +2763,20 @@
+@@ -1962,13 +2796,20 @@
      pool_reach = 48;
      pool_age_min = 2;
      reset_and_clear();
@@ -930,7 +963,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          pulse_reset(4 + below(4));
        end
      end
-@@ -2016,6 +2824,8 @@
+@@ -2016,6 +2857,8 @@
      junk = 1'b1;
      pattern_branches = 1'b0;
      workload_pairs = 1'b0;
@@ -939,7 +972,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
      pool_age_min = 2;
      pool_reach = 32;
      set_traffic(0, 0, 0, 0, 0, 0, 0, 0);
-@@ -2027,6 +2837,7 @@
+@@ -2027,6 +2870,7 @@
          result_hit[n][k] = 1'b0;
          result_distance[n][k] = '0;
          result_record[n][k] = '0;
@@ -947,7 +980,7 @@ diff -ruN a/tb/mdp_tb.sv b/tb/mdp_tb.sv
          issued_valid[n][k] = 1'b0;
          issued_pc[n][k] = '0;
        end
-@@ -2092,6 +2903,7 @@
+@@ -2092,6 +2936,7 @@
        "mbist": test_mbist();
        "aging": test_aging();
        "testmode": test_testmode();
