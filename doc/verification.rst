@@ -109,22 +109,30 @@ Model
 -----
 
 The model takes TABLE_OFF in training stage 1 like the other configuration
-registers, with lane 1 standing over lane 0. The value in force masks the
-bank requests of lookup stage 2, the training filter and allocation choice
-of stage 1 and the write requests of stage 2. The allocation choice is kept
-with the queued message, and the queue pairs messages on their banks before
-the write mask.
+registers, with lane 1 standing over lane 0, and every step uses the value
+in force, which for a packet presented in cycle t is the new one from cycle
+t+2. The value masks the bank requests of lookup stage 2, the training
+filter and allocation choice of stage 1, the write requests of stage 2 and
+the aging sweeps. The allocation choice is kept with the queued message,
+and the queue pairs messages on their banks before the write mask. While a
+table is off, each of its banks holds its lane priority at the reset value,
+so lane 0 wins the first conflict after the table is turned on again.
 
-The aging sweeps use the value that the packets of the cycle apply, not the
-value in force. When a packet turns a table off, its sweeps are stopped at
-the end of the cycle in which the packet applies (t+1 for a packet
-presented in cycle t), whatever state they are in, and their pointers
-return to zero. A sweep access in cycle t+1 is still made, and none
-follows. A sweep start in cycle t+1 or later leaves them stopped while the
-table is off. When a packet turns the table on again, a start in the cycle
-in which it applies already starts its sweeps, and they begin at word 0.
-A sweep therefore never runs while its table is off, and the idle test of
-a sweep does not look at TABLE_OFF.
+A violation without a provider that reaches stage 1 while T0 is off is
+queued with T0 as its provider, together with the zero T0 index and T0 word
+of its record. It passes the filter and allocates like any violation, and
+its T0 write request is formed like a base update and dropped while T0 is
+off. Two such violations that are the oldest in the queue therefore share
+bank 0 of T0, so only one leaves in a cycle, and one that leaves the queue
+after T0 is on again writes T0 entry 0 and clears entry 512.
+
+The sweeps of a table are held stopped, with their pointers at zero, at the
+end of every cycle in which the table is off, and the table's banks take no
+sweep access in such a cycle. A sweep start also sees the value in force.
+For a packet that turns a table off, a sweep access in cycle t+1 is still
+made and none follows, and a start in t+1 makes no access. For a packet
+that turns a table on again, a start in cycle t+1 leaves its sweeps stopped,
+and a start in t+2 or later starts them at word 0.
 
 The model of release 1.0 started the sweeps when AGING was lowered below
 the violation count, in a cycle in which no violation entered. The
@@ -180,9 +188,37 @@ in cycle t.
 
    * - Case
      - Outcome checked
-   * - T0 off from empty tables, violations without a provider (E1)
-     - the first allocates in T1, the second lowers T1 and allocates in T2,
-       and at AGING 0 one of them starts the sweeps
+   * - lane conflicts in both banks of every table after reset, with
+       alternate tables off, after they are on again, and after every
+       table was off for one cycle (E15)
+     - neither lane reads a table that is off, lane 0 wins the first
+       conflict in each bank of a table turned on again, and the loser of
+       the previous conflict wins in the other banks
+   * - T0 off from empty tables, violations without a provider (E13)
+     - the first allocates in T1 and makes no T0 write, the second lowers
+       T1 and allocates in T2
+   * - two such violations in one cycle, with T0 off (E13, E17)
+     - they share bank 0 of T0, so T1 is written in cycles s+3 and s+4, and
+       T0 is not written. T0 is empty when it is turned on again.
+   * - T0 turned on in cycle s-1, s, s+1 or s+2 around such a violation in
+       cycle s
+     - only for a packet in cycle s, when the message leaves the queue in
+       s+2 with T0 on, does T0 word 0 change: entry 0 takes the distance at
+       confidence 1 and entry 512 is cleared. For s-1 the message is
+       dropped in stage 1. For the other three it allocates in T1, and for
+       s+1 and s+2 its T0 write is dropped.
+   * - two such violations in one cycle, with T0 turned on in cycle s+1
+     - the older leaves the queue while T0 is off, and the younger writes T0
+       once, in cycle s+4, with its distance in entry 0 and entry 512
+       cleared
+   * - T0 turned on together with a CLEAR on the other lane while such
+       violations are queued (E13)
+     - after the clear T0 word 0 is zero and T0 is read again
+   * - a confirmation and a commit without a store, with records without a
+       provider, while T0 is off
+     - both are dropped, and the entry stays without a provider
+   * - a violation without a provider at AGING 0, while T0 is off
+     - it starts the sweeps of the tagged banks
    * - T4 turned off while its sweep waits to read past word 0, then on
      - no access to T4 while it is off or in the 40 cycles after it is on,
        and the next sweep start reads word 0 of bank 8 in cycle s+2
@@ -193,9 +229,16 @@ in cycle t.
        none after, so word 0 is written only for a packet in s+3 or later.
        No access follows in the 20 cycles after T3 is on again, and the
        next start reads word 0 first and lowers its useful counter.
-   * - T3 turned on in each cycle from s-2 to s+2
-     - the full sweep for a packet in cycle s or earlier, which applies by
-       the end of the start cycle s+1, and no access for a later one
+   * - T3 off for the single cycle s+2 to s+7 of a sweep
+     - the accesses of the full sweep up to the cycle before and none from
+       that cycle on, no access in the 20 cycles after T3 is on again, and
+       the next start sweeps from word 0
+   * - T3 turned on in each cycle from s-2 to s+2 (E14)
+     - The full sweep for a packet in cycle s-1 or earlier, for which the
+       start in cycle s+1 falls in t+2 or later. For a packet in cycle s the
+       start falls in t+1, while T3 is still off, so the bank sees no
+       access in the sweep's cycles or in the 20 cycles after, and the same
+       holds for the later packets.
    * - T0 turned on in each cycle from two before to one after a violation
        without a provider
      - the entry is allocated when T0 was off in the violation's stage 1
@@ -238,30 +281,51 @@ seeds merged into one run of twice the length, which makes room for
 Results
 -------
 
-The runs were made with Verilator 5.046 (``--binary --timing``) on the RTL
-only, with the patches of release 1.1 applied to copies of rtl/, model/ and
-tb/. Each run takes less than 0.2 s, and the twelve together about 1 s.
+The figures below come from ``make function-eco1 SIGNOFF_JOBS=4`` at commit
+8309887, which runs the bench, coverage and mutant checks of ``signoff`` on
+signoff/mdp_eco1.toml. make applies the patches of release 1.1 to copies of
+rtl/, model/ and tb/, and the runs use Verilator 5.046 on the RTL only. The
+twelve runs together simulate in less than 1 s.
 
-.. list-table:: Bench on the RTL of release 1.1
+.. list-table:: Bench, coverage and mutants on the RTL of release 1.1
    :header-rows: 1
 
-   * - Runs
+   * - Check or run
      - Result
    * - the ten runs of release 1.0 that remain
      - pass, and the workload gives ``lookup_rate`` 2.000,
        ``lookup_latency`` 4 and no dropped messages, as in release 1.0
    * - ``test=tableoff``
-     - pass, 5,674 cycles
+     - pass, 6,720 cycles
    * - ``test=random``, seed 2
      - pass, 8,331 cycles
-   * - ``test=random``, seeds 1 and 5, outside the list
+   * - ``test=random``, seeds 1, 3 and 5, outside the list
      - pass
+   * - line and branch coverage
+     - 100% of 358 lines and 100% of 202 branches
+   * - mutants over all modules
+     - 29 of 30 caught (96.7%), with one more proved equivalent and left
+       out
+   * - mutants in control logic
+     - 20 of 20 caught
 
-On the RTL of release 1.0, which ignores address 3, the four runs that
-send TABLE_OFF packets fail at the first macro access that differs from
-the model after a packet that turns a table off, and the other eight pass.
-The bench reports a macro access at the falling edge of the cycle after
-the one in which it is made.
+Three of the drawn mutants are in the table-off logic: the TABLE_OFF mask of
+the write requests of bank 8, the TABLE_OFF mask of the chip enables of T5
+and the write select of the register. All three are caught. The survivor is
+mutant 8, the test enable of the bypass clock gate of bank 0 of T3 held at
+zero, which also survives in release 1.0 (section Known gaps).
+
+The previous form of the model and of the case of T3 turned on around a
+sweep start let a start in cycle t+1 of a packet that turns a table on
+start its sweeps, where the interface description leaves them stopped. On
+the release 1.1 RTL, which made no access there, ``test=tableoff`` failed
+at the packet in cycle s of that case.
+
+The same bench, built at commit 8309887 on rtl/ of release 1.0, which
+ignores address 3, was also run. The four runs that send TABLE_OFF packets
+fail at the first macro access that differs from the model after a packet
+that turns a table off, and the other eight pass. The bench reports a macro
+access at the falling edge of the cycle after the one in which it is made.
 
 .. list-table:: Bench on the RTL of release 1.0
    :header-rows: 1
@@ -277,8 +341,8 @@ the one in which it is made.
      - cycle 292, bank 7 (T3) enabled in the first cycle in which T3 is
        off, where the model makes no access
    * - ``test=tableoff``
-     - cycle 271, T0
-     - cycle 278, bank 0 (T0) enabled while T0 is off
+     - cycle 277, T0, T2, T4 and T6
+     - cycle 284, bank 0 (T0) enabled while T0 is off
    * - ``test=random``, seed 2
      - cycle 2508, T1 and T4
      - cycle 2751, bank 3 (T1) enabled while T1 is off
@@ -299,4 +363,6 @@ Not covered
   specified, and the RTL has no chains. On the netlist a chain shifts only
   if every gate on its flops passes the clock, which the scan shift
   simulation shows.
-* The bench of release 1.1 has not been run on a netlist.
+* No netlist of release 1.1 was simulated for these results, which are on
+  the RTL only. The bench runs on the ECO's netlists in the ``gatesim``
+  check of the ECO's own sign-off, outside ``make function-eco1``.
