@@ -58,11 +58,10 @@ $(ECO1)/proof/passed: $(ECO1)/proof/inputs.sha
 
 # only the nets that the patch touched are routed again
 $(ECO1)/route/inputs.sha: $(ECO1)/proof/passed $(ECO1)/patch/patched.odb FORCE
-	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/proof/inputs.sha $(FLOW_COMMON) flow/eco1.tcl)
+	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/proof/inputs.sha $(FLOW_COMMON) flow/eco1_route.py)
 
 $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
-	$(call run_stage,eco1,ECO_DIR=$(ECO1) \
-	  BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -exit -no_init -threads $(ECO1_ROUTE_THREADS) flow/eco1.tcl)
+	$(call run_stage,eco1,ECO_DIR=$(ECO1) BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -python -no_init flow/eco1_route.py)
 
 # threshold swaps for the last timing misses, on extracted parasitics
 $(ECO1)/timing/inputs.sha: $(ECO1)/route/routed.odb FORCE

@@ -87,6 +87,10 @@ proc gate {master inputs} {
   return $output
 }
 
+proc driver_of {net} {
+  return [[$net getFirstOutput] getInst]
+}
+
 proc move_pin {inst pin net} {
   set iterm [$inst findITerm $pin]
   touch [$iterm getNet]
@@ -119,6 +123,7 @@ proc tree_loads {root} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
+      if {[lsearch -exact $::added $inst] >= 0} continue
       if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
         lappend nets [pin_net $inst Y]
       } else {
@@ -232,6 +237,11 @@ foreach iterm [[[$block findBTerm mbist_en] getNet] getITerms] {
 }
 puts "eco1: reset term [$not_reset getName], clear term [$not_clear getName], mbist_en [$mbist_en getName]"
 
+# The patch takes both terms through a buffer of its own, so that the start's
+# drivers of the terms keep their load.
+set reset_in [gate BUFx4f [list A $not_reset]]
+set clear_in [gate BUFx4f [list A $not_clear]]
+
 set write {}
 set write_n {}
 for {set lane 0} {$lane < 2} {incr lane} {
@@ -251,6 +261,9 @@ for {set lane 0} {$lane < 2} {incr lane} {
   lappend write $hit
   lappend write_n [gate INVx1 [list A $hit]]
 }
+# the register and its next-state logic sit beside the port registers that
+# carry the packet
+set at_ports [lrange $added 0 end]
 
 # lane 1 wins, as for the other configuration registers
 set off_n {}
@@ -276,18 +289,19 @@ for {set table 0} {$table < 7} {incr table} {
   set result_n [gate AO22x1 [list A1 [lindex $write 1] A2 [lindex $data_n 1] B1 [lindex $write_n 1] B2 $lane0]]
   lappend next_n $result_n
   set result [gate INVx1 [list A $result_n]]
-  [$register findITerm D] connect [gate AND2x2 [list A $not_reset B $result]]
+  [$register findITerm D] connect [gate AND2x2 [list A $reset_in B $result]]
+  lappend at_ports $register [driver_of $lane0] [driver_of $result_n] [driver_of $result] [driver_of [pin_net $register D]]
 }
 
 # write requests and sweeps: the clear term of each table also holds it off
 # lookups: the reset term of lane_read and lane priority also holds them off
 for {set table 0} {$table < 7} {incr table} {
   set off [lindex $off_n $table]
-  set clear_off [gate AND2x2 [list A $not_clear B $off]]
+  set clear_off [gate AND2x2 [list A $clear_in B $off]]
   set own "g_table\\\[$table\\\].u_table"
   set patterns [list $own.write_valid* $own.g_bank*.g_sweep.state* $own.g_bank*.sweep_pointer*]
   set moved_clear [move_term $not_clear $patterns $clear_off]
-  set reset_off [gate AND2x2 [list A $not_reset B $off]]
+  set reset_off [gate AND2x2 [list A $reset_in B $off]]
   set patterns [list $own.lane_read* $own.lane_match* $own.g_bank*.lane_priority*]
   set moved_reset [move_term $not_reset $patterns $reset_off]
   puts "eco1: T$table off joins $moved_clear pins of the clear and $moved_reset pins of the reset"
@@ -328,7 +342,7 @@ for {set table 0} {$table < 7} {incr table} {
 # chip enables: a table that is off keeps the clear, its registered writes
 # and MBIST
 set clear_active [gate INVx1 [list A [pin_net [cell clear_active\$_SDFFE_PP1P_] QN]]]
-set owned [gate AO21x1 [list A1 $mbist_en A2 $not_reset B $clear_active]]
+set owned [gate AO21x1 [list A1 $mbist_en A2 $reset_in B $clear_active]]
 for {set table 0} {$table < 7} {incr table} {
   set allowed [gate OR2x2 [list A [lindex $off_n $table] B $owned]]
   foreach bank {0 1} {
@@ -436,20 +450,43 @@ foreach net [$block getNets] {
 puts "eco1: [llength $removed] buffers of the start left without loads and removed"
 
 # each new cell where its nets lead, then legalized around the locked start
+# A mask gate sits beside the register or macro pin that it feeds, so only
+# its narrow nets place it, and a wide net (the TABLE_OFF bits, the reset
+# and clear terms) counts only for a cell that has no narrow one.
 proc placed_centre {inst} {
-  set xs {}
-  set ys {}
+  set nets {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    # a wide net counts by its first forty pins
-    foreach other [lrange [$net getITerms] 0 39] {
-      set neighbour [$other getInst]
-      if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
-      set box [$neighbour getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend nets $net
     }
+  }
+  set narrow {}
+  foreach net $nets {
+    if {[llength [$net getITerms]] <= 4} {
+      lappend narrow $net
+    }
+  }
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [$iterm getNet]
+    }
+  }
+  foreach group [list $narrow $outputs $nets] {
+    set xs {}
+    set ys {}
+    foreach net $group {
+      # a wide net counts by its first forty pins
+      foreach other [lrange [$net getITerms] 0 39] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || ![$neighbour isPlaced]} continue
+        set box [$neighbour getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+    }
+    if {[llength $xs]} break
   }
   if {![llength $xs]} {
     return {}
@@ -480,8 +517,24 @@ proc legalize {cells} {
   check_placement -verbose
 }
 
+set ports {}
+foreach pattern {u_train.config_addr* u_train.config_data*} {
+  set ports [concat $ports [cells $pattern]]
+}
+set x 0
+set y 0
+foreach register $ports {
+  set box [$register getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+}
+foreach inst $at_ports {
+  $inst setLocation [expr {$x / [llength $ports]}] [expr {$y / [llength $ports]}]
+  $inst setPlacementStatus PLACED
+}
 for {set pass 0} {$pass < 4} {incr pass} {
   foreach inst $added {
+    if {[lsearch -exact $at_ports $inst] >= 0} continue
     set centre [placed_centre $inst]
     if {![llength $centre]} continue
     $inst setLocation {*}$centre
@@ -688,9 +741,8 @@ set added [concat $added $buffers]
 puts "eco1: repair added [llength $buffers] buffers and resized [llength $resized] start cells within their footprint"
 report_worst_slack -max
 report_worst_slack -min
-if {[llength $buffers]} {
-  legalize $buffers
-}
+# the repair may also have resized new cells, so all of them are legalized again
+legalize $added
 
 # only the nets whose pins changed are routed again
 set rerouted 0

@@ -6,263 +6,176 @@ Release 1.1 is the routed database of release 1.0 (build/finish/final.odb)
 with configuration register TABLE_OFF added as a functional ECO. The RTL,
 model and testbench changes are the patches in eco/, which make applies to
 a copy under build/eco1/src. The stages are ``make eco1-src``,
-``eco1-synth``, ``eco1-patch``, ``eco1`` and ``eco1-finish``.
+``eco1-synth``, ``eco1-patch``, ``eco1-proof``, ``eco1``, ``eco1-timing``
+and ``eco1-finish``.
 
-Finding the patch
-=================
+This record covers the second form of the ECO. The first form copied the
+whole resynthesized cone of every endpoint that TABLE_OFF reaches and
+routed every net near a new cell again (section First form). It is
+replaced, and its patcher (flow/eco_patch.py) is removed, since no stage
+needs it any more.
 
-No tool computes a functional patch. flow/eco_patch.py reads the release
-1.0 netlist and the resynthesized patched RTL, matches registers, ports and
-macros by name, and evaluates both netlists on random values at those cut
-points, so that every net gets a signature.
+The patch
+=========
 
-The flow runs it with ``--exact``: every endpoint (register, clock gate or
-macro input) whose cone in the new netlist a TABLE_OFF register reaches, or
-whose signature changed, is driven by a copy of its whole new cone, down to
-the registers, ports and macros of release 1.0. Gates of the start that are
-then left without loads are removed. The patch is right by construction
-wherever the registers of both netlists correspond by name::
+The RTL patch places each mask at a pin that the release 1.0 netlist
+already has, so that the netlist can take it with one or two gates.
+flow/eco1_patch.tcl finds each pin by query on the release 1.0 database,
+by register and macro names, and inserts the gates.
 
-    eco_patch: exact, 1101 endpoints take their whole new cone
-    eco_patch: 1115 endpoints changed, 7 new registers, 3402 new cells, 0 endpoints missing in the old netlist, 0 old registers absent from the new netlist
-    eco1: 3409 cells added, 7 of them registers, 1101 endpoints moved
-    eco1: 2636 cells of the start left without loads and removed, and 0 patch cells that nothing reads
-
-On the placed patch (the database that flow/eco1.tcl writes before detailed
-routing), ``signoff run signoff/mdp_eco1.toml --only equiv,structure``
-passed::
-
-    PASS  structure    7 of 7 items passed, 18 s
-    PASS  equiv        6 of 6 items passed, 25 s
-
-The routed layout of this patch is that of release 1.1 (section Routed
-results), on which equiv passed again.
-
-Smaller patches that failed
----------------------------
-
-The first patches reused the nets of release 1.0 wherever a signature
-matched: an endpoint gated by a new register took one gate, an old net that
-the change alters was replaced for the loads that lead only to changed
-endpoints, and the rest was rebuilt from the new netlist. The first form of
-the RTL change gave 2,727 cells. Written again, so that each bank's address
-keeps its release 1.0 function and the aging sweep stops on the next value
-of TABLE_OFF, it gave 804 cells, against the plan's estimate of about a
-hundred. The sign-off command proved neither equivalent:
-
-.. list-table:: Patches and their equivalence
+.. list-table:: Where the masks sit
    :header-rows: 1
 
-   * - Patch
-     - Cells added
-     - equiv on the layout
-     - Cause
-   * - signatures, 4,096 values
-     - 811
-     - 1,588 registers, 5 outputs and 14 macro inputs differ, 7 nets with
-       two drivers
-     - the TABLE_OFF flops' output nets kept the new netlist's names
-       (``_02111_`` and on), which the release 1.0 netlist gives to other
-       nets, so each flop was joined to an existing net
-   * - the same, with own net names
-     - 811
-     - 840 registers differ (placed patch)
-     - random values miss changes and coincidences: 918 changed endpoints
-       were found at 4,096 values and 1,036 at 16,384, and the patch checked
-       against the new netlist with another seed differed at 74 endpoints
-   * - exact cones
-     - 3,409
-     - equiv passes (placed patch)
-     -
+   * - Step
+     - Pin of release 1.0
+     - Gates
+   * - TABLE_OFF register
+     - seven new scan flops, with the address-3 decode of the packet in
+       stage 1 from the port registers
+     - 7 flops, 36 gates
+   * - write requests
+     - the clear input of each write-valid register's D gate, which the
+       script finds as the input that all fourteen share
+     - one AND2 a table
+   * - aging sweep
+     - the same clear term at the gates of the table's sweep pointers and
+       states; the one-hot sweep state takes its stopped state at its D
+       pins, since the clear does not reach every state bit at its outer
+       gate
+     - one gate a state bit
+   * - lookups
+     - the reset input of the lane_read and lane-priority registers' D
+       gates; the D pin itself for the two lane_read registers whose reset
+       enters inside their cone (T1 and T6, lane 1)
+     - one AND2 a table, two at D pins
+   * - chip enables
+     - the wrapper's enable of each bank, which feeds the macro's ``ce_in``
+       and the bypass register's clock gate
+     - one OA21 and one inverter a bank
+   * - allocation and T0 off
+     - the D pins of the training port registers of the six table-read
+       bits and the three provider bits of each lane
+     - one OA21 or OA31 a bit
 
-A signature match is no proof, and the first two patches were laid out and
-routed before the proof was run on the placed patch. The exact patch costs
-four times the cells. Its goal in signoff/mdp_eco1.toml (at most 3,700)
-counts the patch as computed before layout (3,409 cells) and the buffers
-of its repair before routing.
+A pin of a term is moved to the table's gate only when every register that
+the pin's gate reaches within eight levels belongs to that table's group;
+the script prints what it moved::
 
-Layout
+    eco1: reset term _08188_, clear term _15906_, mbist_en net456
+    eco1: T1 off joins 17 pins of the clear and 3 pins of the reset
+    eco1: T1 off masks g_table\[1\].u_table.lane_read\[1\]$_SDFF_PP0_ at its D pin
+    eco1: 174 cells added, 7 of them registers
+    eco1: 1 buffers of the start left without loads and removed
+    eco1: repair added 20 buffers and resized 0 start cells within their footprint
+    eco1: 194 cells added, 1 removed, 352 nets touched
+
+The patch's gates take the two terms through buffers of their own, and the
+TABLE_OFF register with its next-state logic sits beside the port registers
+that carry the packet. The other gates sit beside the pin that they feed.
+Only the patch's own nets are repaired before routing (repair_design at the
+release 1.0 flow's margins, slew 30% and capacitance 10%, then setup, then
+hold at 2 ps), and only to masters of the same footprint.
+
+The placed patch is proved before routing: ``make eco1-proof`` runs
+``signoff run signoff/mdp_eco1.toml --only equiv,rtl -D
+layout=patch/patched``::
+
+    PASS  equiv        6 of 6 items passed, 20 s
+    PASS  rtl          6 of 6 items passed, 26 s
+
+The first proof failed at 13 registers (rtl) and 1,077 (equiv). The lane_read
+registers of T1 and T6, lane 1, take their reset inside their cone, and the
+sweep states of eleven banks depended on the clear term in more than its
+reset role, so the script now masks those at their D pins. The provider bits
+of the port registers synthesized as registers with a synchronous reset, so
+they had other names than in release 1.0. The RTL now writes that mask as
+an AND, and every register keeps its release 1.0 name.
+
+Routing only what changed
+=========================
+
+The router rips up and detours the wires of nets beside the ones that it
+routes. Routed as in release 1.0, the placed patch grew the signal wiring
+from 247,416 um to 256,461 um in the first pass, with 2,786 violations
+(407 after the second pass), and was stopped.
+
+flow/eco1_route.py therefore holds every net that keeps its wires: it copies
+the net's shapes to special wires, keeps its guides aside, and routes the
+nets without wires. The held nets then get their own wires back. Three
+faults came up on the way, each with its fix in the script:
+
+- The router could not reach pins of new cells under held M2 wires and
+  stopped at 19 shorts after eleven passes. Nets with an M1 or M2 shape
+  over a pin of a new cell are now routed again with the patch.
+- The router's write-back of pin access stopped with a segmentation fault
+  in ``dbITerm::setAccessPoint`` on the pins that it did not route. The
+  stored preferred access points are cleared before each route and
+  computed again.
+- The router does not apply corner spacing and end-of-line rules against
+  a special wire, so the sign-off's routing and DRC checks found 280 and 78
+  markers between routed and held wires. The script now runs the router's
+  own checker (``drt::check_drc``, on tiles of 40 um) after each round, takes
+  up both nets of each marker, and routes again; a second round has been
+  clean.
+
+::
+
+    eco1: 360 nets with wires over pins of the new cells routed again too
+    eco1: round 1, 31839 nets held, 718 nets routed
+    eco1: round 1, 39 checker violations on 19 nets
+    eco1: round 2, 32532 nets held, 25 nets routed
+    eco1: round 2, 0 checker violations on 0 nets
+    eco1: 0 router violations, 716 nets routed again in 2 rounds
+
+No DRT-1231 came up: with every untouched net held, the router computes
+pin access for the pins that it routes and leaves the others as they are.
+
+Timing
 ======
 
-flow/eco1.tcl reads the release 1.0 database and its parasitics, notes the
-cells of the worst setup path at SS, takes out the fill, and starts an
-incremental global route. It then adds the patch cells and the seven
-TABLE_OFF flops as scan flops, moves the changed endpoints, and removes the
-gates of the start that are left without loads. New cells are placed where
-their nets lead and legalized with every start cell locked and a free site
-on each side. Each TABLE_OFF flop goes on one of the six chains of 730 flops
-or on one of the two of 731, beside the nearest flop of that chain that is
-on the free-running clock, and takes that flop's clock leaf and scan enable.
+flow/eco1_timing.tcl extracts the routed ECO and makes threshold swaps only,
+which keep every wire (SLVT on paths under 72 ps at SS, slower launch flops
+for hold under 3 ps). The finish applies them, moves the clock leaf buffers
+of the new flops to SLVT, and found no net over the slew limit.
 
-The patch comes from synthesis unsized. Before routing, repair_design and
-repair_timing run on placement parasitics with every mode's paths timed
-(the test controls lose their case analysis). Only nets that the patch
-touches may be buffered, only cells on those nets may change, and only to a
-master of the same footprint, so that no start cell moves. The wires of
-every touched net and of every cell within 2 um of a new cell are taken up,
-and the design is routed again at twelve threads.
-
-After routing, flow/eco1_timing.tcl extracts the layout and makes threshold
-swaps only, which keep every wire: drivers of nets over the slew limit and
-logic cells of paths under 72 ps at SS go to SLVT, in rounds until nothing
-changes, and launching flops of hold paths under 3 ps go one flavour
-slower. flow/eco1_finish.tcl applies the swaps and moves the clock leaf
-buffers of the seven new flops to SLVT. A net still over the slew limit
-would then get buffers, with the nets of the cells within 2 um of them
-routed again (except nets of more than 20 pins), before the layout is
-filled and extracted. No net needed it on the release layout.
-
-The router computes pin access only for the pins of the nets that it
-routes, so an untouched net that it later rips up can have none, and the
-route stops with DRT-1231::
-
-    [ERROR DRT-1231] Pin u_train.g_entry\[1\].entry\[3\]$_DFF_P_/D does not have access point
-
-This is why the neighbourhood of the changes is routed again. The ECO's
-route takes up the nets within 3 um of the named pin and routes again when
-it happens, and the finish takes up the small nets within 1 um of it and
-the pin's own net, twice at most in both.
-
-Routed results
-==============
-
-The first routed exact patch (pre-route repair at a 60 ps margin, without
-the wire-length limit) was routed clean in 57 min at twelve threads. Its
-setup at SS on extracted parasitics read -37.3 ps before swaps, against
-+63.7 ps on the placement estimate: an unsized AND3x1 drove 28 fF of wire
-to a write_valid flop. One round of swaps gave +41.2 ps. ``signoff run
-signoff/mdp_eco1.toml`` on that layout passed every check except four.
-Frozen named 25 swapped cells that the check sees as no change. Electrical
-found 22 pins over the 320 ps slew limit at SS (worst 344.5 ps at
-``place2713/A``), on a release 1.0 buffer net and a write_valid net whose
-wires the route had moved. The setup goal read 41.2 ps, and no record was
-written. The pre-route repair now buffers touched nets longer than 50 um
-at a 130 ps margin, the swaps repeat, and the finish can buffer a net over
-the slew limit. [frozen] now lists only what the check sees.
-
-The release layout came from the make signoff run of the release clone::
-
-    eco1: repair added 178 buffers and resized 7 start cells within their footprint
-    eco1: nets of 19863 cells beside the new ones routed again as well
-    eco1: 19795 nets routed again
-    eco1: 0 router violations
-    timing: routed ECO before swaps, setup -31.7 ps, hold 2.1 ps
-    timing: 200 cells on paths under 72.0 ps of setup swapped to SLVT
-    timing: 10 flops swapped to a slower flavour
-    timing: routed ECO after swaps, setup 2.0 ps, hold 3.2 ps
-    eco1: 0 pins on 0 nets over the slew limit after the swaps
-    eco1: the worst setup path of the start keeps its 15 cells
-
-The detailed route took 54 min 11 s. Setup is met, but under the ECO's
-goal of +67.5 ps. Two write_valid endpoints of table 1 read +2.0 and +24.9
-ps after the swaps, and every other endpoint reads +79 ps or more. Both lie
-behind patch gates that are already SLVT and drive long wires (an AO21x1
-into 27 fF, then an AND3x1 at 104 ps of slew), which only a larger cell or
-a buffer mends.
-
-A post-route repair that resized patch cells only (no buffers, which could
-land on a start cell's pin) took the estimate to +75.3 ps with six cells,
-two of them larger. Its route around them stopped on DRT-1231 at the SE
-pin of ``u_train.g_filter[1].record[136]``, an untouched flop whose 43-pin
-scan enable net the router took up, in each of the four forms that were
-tried. With every net within 5 um of the changed cells routed again and
-the 482 nets within 3 um of that pin taken up, 821 violations were left
-after 64 passes. With only small nets near the changed cells, and the 130
-small nets within 1 um of the pin taken up, the route stayed at 164
-violations for four passes and was stopped. That repair was dropped, and
-the setup goal stays open in signoff/pending.
-
-Release clone
-=============
-
-The release clone was a fresh clone of commit de4ec85 with an empty build
-folder and an empty ``HOME``, in which ``make signoff THREADS=4
-ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12 SIGNOFF_FLAGS=--record`` ran. It was
-pulled to commit 0f47ff2 during the release 1.0 route and to c4e9631 during
-the ECO's route, before any stage that the pulls changed had started. That
-pass was stopped in the views once the finish showed +2.0 ps. Later passes
-of the same command redid the finish with the post-route repair described
-above, and the last one, at commit 16075a1, redid the finish and
-everything after it. It was pulled to commit 8d7cb36 during the views,
-which added the views and [frozen] table that this layout produces, and
-then ran both sign-offs and every own script. The release 1.0 stages of the
-first pass rebuilt build/finish/final.odb byte for byte equal to that of
-the earlier clean clone, which equals release 1.0's.
-
-.. list-table:: Release 1.0 and release 1.1, from the sign-off runs of the release clone
+.. list-table:: Routed setup at SS on the flow's constraints, by attempt
    :header-rows: 1
 
-   * - Figure
-     - Release 1.0 (signoff/mdp.toml)
-     - Release 1.1 (signoff/mdp_eco1.toml)
-   * - verdict
-     - SIGNOFF PASS, 27 checks
-     - SIGNOFF OPEN, 28 checks passed, goals open
-   * - setup at SS (func, mbist, capture)
-     - +77.5 ps
-     - +2.0 ps
-   * - hold, worst of SS, TT and FF
-     - +3.0 ps at FF
-     - +3.0 ps at FF (+2.95 ps in shift)
-   * - placed cells
-     - 31,847
-     - 32,798
-   * - cell area
-     - 4,637.0 um2 (59.1%)
-     - 4,720.4 um2 (59.6%)
-   * - signal wire length
-     - 247,416 um
-     - 305,500 um
-   * - vias
-     - 353,415
-     - 401,025
-   * - timed endpoints
-     - 49,036
-     - 49,785
-   * - power (sign-off, workload activity)
-     - 51.95 mW
-     - 52.01 mW
-   * - static IR drop (sign-off)
-     - 0.93%
-     - 0.94%
-   * - clock skew, worst clock-pin slew
-     - 51.0 ps, 26.3 ps
-     - 58.0 ps, 46.3 ps
-   * - DRC
-     - 0 (48,802 stock markers)
-     - 0 (54,277 stock markers)
+   * - Attempt
+     - Before swaps
+     - After swaps
+     - Cause and fix
+   * - mask gates placed at the mean of all their pins
+     - -62.5 ps
+     - +58.0 ps
+     - a D-pin mask was pulled toward the TABLE_OFF bit's loads, and drove
+       9 fF to its register; a mask now sits between the pin's old driver
+       and the pin
+   * - the patch on the start's terms
+     - -38.7 ps
+     - +74.4 ps (485 swaps, 6 pins over the slew limit)
+     - the patch loaded the reset term's driver from 30 to 54 fF (306 ps of
+       slew); the patch now takes both terms through buffers of its own
+   * - this layout
+     - +47.9 ps
+     - +73.7 ps (34 swaps)
+     - the TABLE_OFF register beside the port registers, and both routing
+       rounds
 
-The ECO's own figures, as sign-off counts them against the release 1.0
-database, are 3,587 cells added (3,409 of the patch with its seven
-registers and 178 repair buffers), 2,636 removed, 121 resized in place, 0
-moved and 19,815 nets routed again. Its size goal (at most 3,700) is met.
-The wire length grew by 23% because every net near a new cell was routed
-again.
+Results
+=======
 
-.. list-table:: Own scripts on the release 1.1 netlist and layout
-   :header-rows: 1
+RESULTS_TABLE
 
-   * - Script
-     - Result
-   * - scripts/scan_shift_sim.py
-     - PASS, 8 chains of 731 or 732 flops, 256 or more bits each, 0 mismatches
-   * - scripts/mbist_sim.py
-     - PASS, done in 2,561 cycles with no fail; a stuck bit in each of the
-       14 macros raised its own ``mbist_fail`` bit alone
-   * - scripts/fourstate_sim.py
-     - PASS, no control output unknown after reset in RTL or netlist
-   * - scripts/vt_share.py
-     - PASS, SLVT 4,807 of 32,812 instances (14.7%)
-   * - scripts/check_floorplan.tcl
-     - clean
-   * - flow/ir_map.py
-     - PASS, 0.93% on VDD and 0.85% on VSS at 1.25 times the peak
-   * - make clock-reports
-     - clock-pin slew at most 52.1 ps at SS, at ``g_table[2].u_table.off``, 0 pins over 60 ps
+First form
+==========
 
-runs/layout_eco1.png was drawn by scripts/layout_picture.py from the
-release clone's build/eco1/finish/final.gds, with the layers of ``make
-picture``.
-
-Not run: ``signoff run signoff/mdp_eco1.toml --release``, since the setup
-goal is open.
+The first form of the RTL change put the masks inside combinational cones
+(the allocation candidates, the filter's trainable term, the sweep state's
+reset term), which synthesis restructures. Its patch copied the whole new
+cone of each of the 1,101 endpoints that TABLE_OFF reaches, 3,409 cells,
+and was the only one of its patches that the proof found equal; smaller
+ones matched nets by random signatures and were not. Its route took up the
+nets of every cell within 2 um of a new cell, and its post-route repair
+stopped on DRT-1231 at untouched scan-enable pins. It ended SIGNOFF OPEN
+with setup at +2.0 ps against the goal of +67.5 ps.
