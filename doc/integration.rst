@@ -165,10 +165,10 @@ pin. The abstract gives no metal area of the block's own wiring
 wiring over these gates.
 
 The figures below are those of the committed abstract, which
-``flow/views_abstract.tcl`` wrote from the release 1.1 layout in the
-release clone (run record Release 1.1 ECO: TABLE_OFF). On the release 1.0 layout the
-test inputs differed: ``scan_en`` and ``mbist_en`` carried 0.012960 um2 and
-``test_mode`` 0.006480 um2.
+``flow/views_abstract.tcl`` wrote from the ECO layout of release 1.1 in the
+working build (run record Release 1.1 ECO: TABLE_OFF, section Results).
+They equal those of the release 1.0 layout, since the patch taps the test
+inputs only behind their input buffers.
 
 .. list-table:: Antenna figures, release 1.1 layout
    :header-rows: 1
@@ -186,12 +186,12 @@ test inputs differed: ``scan_en`` and ``mbist_en`` carried 0.012960 um2 and
      - 0.012960
      - 0
    * - ``mbist_en``
-     - ``BUFx16f`` and ``BUFx3``
-     - 0.016200
+     - ``BUFx16f``
+     - 0.012960
      - 0
    * - ``test_mode``
-     - ``BUFx6f``, ``BUFx3`` and ``INVx3``
-     - 0.019440
+     - ``BUFx6f``
+     - 0.006480
      - 0
    * - bits 175 to 173 of ``trn0_record`` and ``trn1_record``
      - none

@@ -113,19 +113,34 @@ faults came up on the way, each with its fix in the script:
   computed again.
 - The router does not apply corner spacing and end-of-line rules against
   a special wire, so the sign-off's routing and DRC checks found 280 and 78
-  markers between routed and held wires. The script now runs the router's
-  own checker (``drt::check_drc``, on tiles of 40 um) after each round, takes
-  up both nets of each marker, and routes again; a second round has been
-  clean.
+  markers between routed and held wires on the first layout routed so. The
+  script now runs the router's own checker (``drt::check_drc``, on tiles of
+  40 um) after each round. A marker on a routed net has that net and every
+  net with a shape within 0.5 um of it taken up for the next round, since
+  an end-of-line marker names only the net whose line end it is. Markers of
+  the start's own nets alone were there before the change and are left.
+- A second route in the same process did not route the nets taken up after
+  the first, since the router keeps its own copy of the design, and left 19
+  nets open (found by the sign-off's lvs). Each round now runs in a process
+  of its own, and a round fails on a net left without wires.
 
-::
+The rounds of the layout in section Results (the last round's log was
+overwritten when the stage was started again after its last line, so the
+figures are those that it printed while it ran)::
 
     eco1: 360 nets with wires over pins of the new cells routed again too
     eco1: round 1, 31839 nets held, 718 nets routed
-    eco1: round 1, 39 checker violations on 19 nets
-    eco1: round 2, 32532 nets held, 25 nets routed
-    eco1: round 2, 0 checker violations on 0 nets
-    eco1: 0 router violations, 716 nets routed again in 2 rounds
+    eco1: round 1, 39 checker markers, 39 on routed nets, 431 nets to take up
+    eco1: round 2, 47 checker markers, 47 on routed nets, 318 nets to take up
+    eco1: round 3, 17 checker markers, 17 on routed nets, 184 nets to take up
+    eco1: round 4, 6 checker markers, 6 on routed nets, 91 nets to take up
+    eco1: round 4, 1280 nets routed again so far
+
+The rounds did not reach zero within four, so six markers remain for the
+sign-off to judge (section Results). The stage stopped after the fourth
+round with an error, as the script then did, and its round-4 database was
+taken as routed.odb by hand; the script now writes the last round's
+database itself and leaves the markers to the sign-off.
 
 No DRT-1231 came up: with every untouched net held, the router computes
 pin access for the pins that it routes and leaves the others as they are.
@@ -156,16 +171,91 @@ of the new flops to SLVT, and found no net over the slew limit.
      - +74.4 ps (485 swaps, 6 pins over the slew limit)
      - the patch loaded the reset term's driver from 30 to 54 fF (306 ps of
        slew); the patch now takes both terms through buffers of its own
-   * - this layout
+   * - TABLE_OFF register beside the port registers, two rounds in one
+       process
      - +47.9 ps
      - +73.7 ps (34 swaps)
-     - the TABLE_OFF register beside the port registers, and both routing
-       rounds
+     - 19 nets of the second round left open (lvs); each round now runs in
+       a process of its own
+   * - this layout, four rounds
+     - -4.9 ps
+     - +74.6 ps (63 swaps)
+     - the neighbours taken up in the later rounds were routed again with
+       longer paths, which the swaps mend
 
 Results
 =======
 
-RESULTS_TABLE
+``signoff run signoff/mdp_eco1.toml`` on this layout in the working build
+(commit d98100d, release 1.0 database of the first form's release clone)
+ended SIGNOFF FAIL: 26 checks passed, routing, drc, rebuilt and record
+failed, and one goal is open. rebuilt failed because the views of this
+layout were written after the run started; they are the committed ones
+now. record compares with the first form's figures in runs/signoff.csv.
+
+.. list-table:: Release 1.0, the first form and this ECO
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - First form (release clone)
+     - This ECO (working build)
+   * - verdict of the configuration
+     - SIGNOFF PASS
+     - SIGNOFF OPEN
+     - SIGNOFF FAIL (routing, drc)
+   * - setup at SS
+     - +77.5 ps
+     - +2.0 ps
+     - +74.6 ps
+   * - hold, worst corner and mode
+     - +3.0 ps
+     - +2.95 ps
+     - +1.9 ps (FF, shift)
+   * - cells added, removed, resized
+     - 
+     - 3,587, 2,636, 121
+     - 194, 1, 40
+   * - nets routed again
+     - 
+     - 19,815
+     - 1,226
+   * - signal wire length
+     - 247,416 um
+     - 305,500 um (+23%)
+     - 253,435 um (+2.4%)
+   * - vias
+     - 353,415
+     - 401,025
+     - 365,532
+   * - placed cells, cell area
+     - 31,847, 4,637.0 um2
+     - 32,798, 4,720.4 um2
+     - 32,040, 4,658.7 um2
+   * - router markers, DRC markers
+     - 0, 0
+     - 0, 0
+     - 568, 167
+   * - static IR drop (sign-off)
+     - 0.93%
+     - 0.94%
+     - 0.93%
+   * - power (workload)
+     - 51.95 mW
+     - 52.01 mW
+     - 52.02 mW
+
+The ECO's goals in signoff/mdp_eco1.toml read: cells added 194 (at most
+300), removed 1 (at most 20), nets routed again 1,226 (at most 1,500), setup
++74.6 ps (at least +67.5), hold +1.9 ps (at least 0), all met; signal wire
+253,435 um against at most 252,365 um, missed by 0.4 points.
+equiv, rtl, frozen, lvs, slack, electrical, clocks, bench, gatesim,
+coverage and mutants passed.
+
+Not run on this layout: the project's own scripts (scan shift, MBIST,
+four-state, threshold share, floorplan, IR map), ``make clock-reports``, and
+``signoff run signoff/mdp.toml``; the release 1.0 figures above are those
+of the first form's release clone.
 
 First form
 ==========

@@ -227,6 +227,15 @@ runs that decided something follow the table.
      - 0
      - 4,720
      - 3,587 added, 2,636 removed, 32,798 placed
+   * - working build, directed patch, held-net route in four rounds, commit d98100d (routed)
+     - SIGNOFF FAIL mdp_eco1, 26 checks passed; routing, drc failed, wire goal open
+     - +74.6 / +74.6
+     - 0
+     - +1.9
+     - n/a
+     - 568 router, 167 DRC markers
+     - 4,659
+     - 194 added, 1 removed, 1,226 nets routed again, 32,040 placed
 
 Records
 =======

@@ -21,56 +21,59 @@ field keeps predicting from the tables that remain (doc/interface.rst,
 section Table disable). It also adds sign-off mode `capture`, stand-alone
 hand-off constraints and an integration trial of the views.
 
-Release 1.1 is not signed off. Its layout, the ECO of the release 1.0
-database, passes every check of `signoff run signoff/mdp_eco1.toml` but
-one of its own goals: setup at SS is +2.0 ps against the goal of +67.5 ps,
-at two write_valid endpoints of table 1 behind unsized patch gates on long
-wires (runs/eco1.rst). That goal stands in signoff/pending, so the verdict
-is SIGNOFF OPEN and no release run was made. What has landed:
+Release 1.1 is not signed off. The ECO is now a small patch at pins that
+release 1.0 already has (190-odd cells), proved equal to the resynthesized
+patched RTL before routing, and routed with every untouched net held.
+`signoff run signoff/mdp_eco1.toml` on its layout in the working build
+passes equiv, rtl, frozen, lvs, slack, electrical, bench, gatesim, coverage
+and mutants, but fails routing and drc: the router does not apply corner
+spacing and end-of-line rules against the special wires that hold the
+untouched nets, and leaves several hundred such markers between new and
+held wires (runs/eco1.rst). Those items, and the release run that they
+prevent, stand in signoff/pending. What has landed:
 
-- the specification of TABLE_OFF and its review (doc/interface.rst,
-  doc/design_review.rst E1 to E12), and the RTL, model and testbench
-  changes as patches in eco/, with the new run `test=tableoff`;
+- the specification of TABLE_OFF with three outcomes restated for the new
+  mask positions, and its third review (doc/interface.rst,
+  doc/design_review.rst E13 to E17), with the RTL, model and testbench
+  changes as patches in eco/;
 - the ECO stages on the routed release 1.0 database (`make eco1-src`,
-  `eco1-synth`, `eco1-patch`, `eco1`, `eco1-timing`, `eco1-finish`). The
-  patch copies the whole new cone of each endpoint that TABLE_OFF reaches
-  (3,409 cells), is repaired before routing on the nets that it touches
-  (178 buffers), and is closed after routing by threshold swaps only;
-- mode `capture` in both configurations, stand-alone hand-off constraints
-  checked by `make check-views`, antenna figures in the abstract, and the
-  integration trial (`make integration`, runs/integration.rst);
-- the views of release 1.1 in views/, written by `make views` from the ECO's
-  layout in the release clone.
+  `eco1-synth`, `eco1-patch`, `eco1-proof`, `eco1`, `eco1-timing`,
+  `eco1-finish`): flow/eco1_patch.tcl inserts the masks by query,
+  `eco1-proof` runs equiv and rtl on the placed patch, and
+  flow/eco1_route.py routes only the nets that changed;
+- the views of that layout in views/.
 
 ## Targets and results
 
-Figures come from the sign-off runs of the release 1.1 clone (runs/eco1.rst,
-section Release clone): `signoff run signoff/mdp.toml` on the release 1.0
-layout and `signoff run signoff/mdp_eco1.toml` on the ECO's, within `make
-signoff` at commit 8d7cb36, and the own scripts of that run.
+Figures for release 1.0 come from the sign-off run of the release 1.1
+clone of the first form of the ECO (commit 8d7cb36, runs/eco1.rst of that
+commit). Figures for release 1.1 come from `signoff run
+signoff/mdp_eco1.toml` on the layout that `make eco1-finish` built in the
+working build at commit d98100d, on the release 1.0 database of that clone
+(runs/eco1.rst, section Results). No release run was made for release 1.1.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +2.0 ps, +441 ps in shift | both sign-offs |
-| ECO setup goal | within 10 ps of 1.0 (+67.5 ps) | missed, +2.0 ps (open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
-| hold at SS, TT and FF | slack >= 0 | +3.0 ps at FF in both releases (1.1 shift +2.95 ps) | both sign-offs |
+| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +74.6 ps, +441 ps in shift | both sign-offs |
+| ECO goals | setup within 10 ps of 1.0 (+67.5 ps); at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | setup +74.6 ps; 194 added, 1 removed, 1,226 nets; wire 253,435 um, missed (at most 252,365, open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
+| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF; 1.1: +1.9 ps at FF (shift) | both sign-offs |
 | uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | both sign-offs |
 | lookups accepted | 2 per cycle | 2.0 in both releases | bench `test=workload` |
 | prediction latency | at most 6 cycles | 4 in both releases | bench `test=workload` |
 | TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL and on the ECO's netlist | bench, gatesim |
-| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv 6 of 6 on the routed ECO | `signoff run signoff/mdp_eco1.toml` |
-| ECO size | plan: about 100 cells; goal at most 3,700 | 3,587 added (3,409 patch, 178 repair buffers), 2,636 removed, 121 resized in place, 0 moved, 19,815 nets routed again | the same run |
-| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops, 0 mismatches | scripts/scan_shift_sim.py |
-| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; 1.1: 14.7% of 32,812 | scripts/vt_share.py |
+| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv and rtl 6 of 6 on the placed patch before routing and on the routed ECO | `make eco1-proof`, `signoff run signoff/mdp_eco1.toml` |
+| ECO size | plan: about 100 cells | 194 added (7 flops, 167 patch gates, 20 repair buffers), 1 removed, 40 resized in place, 0 moved | the same run |
+| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops (flow/eco1_patch.tcl); the shift simulation was not run on this layout | first form: scripts/scan_shift_sim.py |
+| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; not run on the 1.1 layout | scripts/vt_share.py |
 | outline | frozen die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2, in both releases | sign-off goal, scripts/check_floorplan.tcl |
 | routing layers | signals M1 to M7 | M2 to M7 used, none on M8 or M9, in both | sign-off routing |
-| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS (1.0), 0.93% and 0.85% (1.1); sign-off 0.93% and 0.94% | flow/ir_map.py, sign-off ir |
-| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; 1.1: 52.1 ps at SS at a TABLE_OFF flop | `make clock-reports` |
-| DRC and LVS | no error beyond a stock block's | clean in both (48,802 and 54,277 stock markers) | both sign-offs |
-| MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own, in both | scripts/mbist_sim.py |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS (1.0); sign-off 0.93% in both; own map not run on the 1.1 layout | flow/ir_map.py, sign-off ir |
+| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; `make clock-reports` not run on the 1.1 layout (sign-off clocks passes) | `make clock-reports` |
+| DRC and LVS | no error beyond a stock block's | 1.0 clean; 1.1: LVS clean, DRC 167 markers and 568 router markers (open in signoff/pending) | both sign-offs |
+| MBIST | all macros | 1.0: 2,561 cycles, a stuck bit in each macro flags its own; 1.1: bench and gatesim pass, the script was not run | scripts/mbist_sim.py |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 in both | both sign-offs |
 | coverage | 90% lines and branches | 100% and 100% in both | both sign-offs |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.1 views with antenna figures; plain SDC for every mode and corner; `rebuilt` passes | `make views check-views`, sign-off rebuilt |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.1 views of this layout with antenna figures; plain SDC for every mode and corner | `make views` |
 
 ## Release 1.0
 
@@ -88,25 +91,27 @@ release exactly as it was signed off, views and records included. The outline is
 
 ## Open items
 
-- The ECO misses its setup goal: +2.0 ps at SS against +67.5 ps, at two
-  write_valid endpoints of table 1 behind patch gates that drive long
-  wires. A post-route resizing of six patch cells reached +75.3 ps on
-  estimates, but its route stopped on DRT-1231 at an untouched flop's scan
-  enable pin and then did not converge (164 and 821 violations), so it was
-  dropped (runs/eco1.rst). The best routed figure was +41.2 ps, on the
-  first routed exact patch, which broke the slew limit on 22 pins. Release
-  1.1 therefore ends SIGNOFF OPEN and has no release run.
-- The ECO's exact patch adds 3,409 cells, and its repair 178 buffers,
-  against the plan's estimate of about a hundred. Smaller patches that
-  reused release 1.0 nets by random signatures were not equivalent. The
-  routed ECO reroutes the nets of every cell within 2 um of a new cell too
-  (19,815 nets), which lengthens the signal wiring by 23%.
-- flow/eco1_finish.tcl repeats the legalization and neighbour-net steps of
-  flow/eco1.tcl. They were not moved into a shared file, since any edit of
-  flow/eco1.tcl makes the ECO's route run again.
-- The release clone was pulled to later commits three times during its
-  passes, and the finish and everything after it were redone in later
-  passes of `make signoff` (runs/eco1.rst, section Release clone).
+- The ECO's layout fails routing and drc: 568 router markers and 167 DRC
+  markers of corner spacing and end of line between the wires that the ECO
+  routed and the wires of untouched nets. The route holds every untouched
+  net as special wires so that it routes only what changed, and the router
+  does not apply those rules against special wires. Its own checker, run
+  between the rounds of flow/eco1_route.py, names only a few of them
+  (runs/eco1.rst). A plain detailed route of the whole layout routes every
+  net again in its first pass.
+- The signal wire is 2.4% over release 1.0's, against the goal of 2%, since
+  the 1,226 nets routed again detour round the held wires.
+- No release run was made: `make signoff` from a fresh clone was not run
+  on this form, and runs/signoff.csv still holds the first form's figures.
+  The own scripts, `make clock-reports` and `signoff run signoff/mdp.toml`
+  were not run on this layout.
+- The three restated outcomes of TABLE_OFF (doc/interface.rst, section
+  Table disable) follow from the mask positions. With T0 off, a violation
+  without a provider is trained as a T0 update, so T0 is turned on again only
+  with a CLEAR, and two such violations leave the queue one a cycle.
+- flow/eco1_finish.tcl repeats the dont_touch steps of flow/eco1_patch.tcl
+  around its slew repair (a dozen lines); they were not moved into a shared
+  file.
 - The abstract's antenna figures are derived from the kit's cell layouts,
   since no LEF of the ASAP7 platform holds antenna data or rules. No
   antenna check has judged them, and a macro pin on a port's net would add
@@ -118,9 +123,6 @@ release exactly as it was signed off, views and records included. The outline is
   not reach inside the design (the mutants run on a flat netlist). Only a
   netlist scan chain shows it, which scripts/scan_shift_sim.py covers
   (doc/verification.rst).
-- The sweep rule of TABLE_OFF (a table turned off stops its sweeps at once)
-  was chosen after the review of the specification and was not reviewed
-  again.
 - A TABLE_OFF packet during MBIST is dropped, which no port shows, because
   MBIST owns every bank and its exit reset zeroes TABLE_OFF.
 - The timing models carry no on-chip variation and take the late
@@ -150,7 +152,7 @@ runs the whole sign-off of both configurations with the project's own
 scripts on both final netlists and layouts. The stages of release 1.0 are
 `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` and
 `finish`; those of the ECO are `eco1-src` (the patches of eco/ applied to a
-copy), `eco1-synth`, `eco1-patch`, `eco1`, `eco1-timing` (threshold
+copy), `eco1-synth`, `eco1-patch` (the directed patch), `eco1-proof` (equiv and rtl on the placed patch), `eco1` (the route of what changed), `eco1-timing` (threshold
 swaps on the extracted routed ECO) and `eco1-finish`, with
 `eco1-frozen` to write the configuration's [frozen] exceptions from the ECO's
 cell lists. Other targets are `gds`, `clock-reports` and `ir` (with
