@@ -15,7 +15,7 @@ eco1-src: $(ECO1)/src/applied
 eco1-synth: $(ECO1)/synth/mdp.v
 eco1-patch: $(ECO1)/patch/patched.odb
 eco1-proof: $(ECO1)/proof/passed
-eco1: $(ECO1)/route/routed.odb
+eco1: $(ECO1)/route/routed.odb $(ECO1)/route/changes.txt
 eco1-timing: $(ECO1)/timing/swaps.txt
 eco1-finish: $(ECO1)/finish/final.odb $(ECO1)/finish/final.gds
 
@@ -41,7 +41,7 @@ $(ECO1)/synth/mdp.v: $(ECO1)/synth/inputs.sha
 # the patch: the masks inserted at release 1.0's register and macro pins,
 # placed around the locked start and routed globally
 $(ECO1)/patch/inputs.sha: $(BUILD)/finish/final.odb FORCE
-	$(call stamp,$(BUILD)/finish/final.odb $(BUILD)/finish/final.spef $(FLOW_COMMON) constraints/mdp_func.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_patch.tcl)
+	$(call stamp,$(BUILD)/finish/final.odb $(BUILD)/finish/final.spef $(FLOW_COMMON) constraints/mdp_func.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_touch.tcl flow/eco1_patch.tcl)
 
 $(ECO1)/patch/patched.odb: $(ECO1)/patch/inputs.sha
 	$(call run_stage,patch,ECO_DIR=$(ECO1)/patch ECO_START=$(BUILD)/finish/final.odb ECO_START_SPEF=$(BUILD)/finish/final.spef \
@@ -56,15 +56,20 @@ $(ECO1)/proof/passed: $(ECO1)/proof/inputs.sha
 	signoff run signoff/mdp_eco1.toml --only equiv,rtl -D layout=patch/patched --out $(ECO1)/proof/signoff -j 4
 	@touch $@
 
-# only the nets that the patch touched are routed again
+# one detailed route in the router's incremental mode: the nets without a
+# wire are routed, and the others keep release 1.0's wires unless a marker
+# lies near them; then what changed against release 1.0 is counted
 $(ECO1)/route/inputs.sha: $(ECO1)/proof/passed $(ECO1)/patch/patched.odb FORCE
-	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/proof/inputs.sha $(FLOW_COMMON) flow/eco1_route.py)
+	$(call stamp,$(ECO1)/patch/patched.odb $(ECO1)/proof/inputs.sha $(FLOW_COMMON) flow/eco1_route.py flow/eco1_wires.py flow/eco1_access_pins.txt flow/eco1_count.py)
 
 $(ECO1)/route/routed.odb: $(ECO1)/route/inputs.sha
 	$(call run_stage,eco1,ECO_DIR=$(ECO1) BUILD_DIR=$(BUILD) THREADS=$(ECO1_ROUTE_THREADS) openroad -python -no_init flow/eco1_route.py)
 
+$(ECO1)/route/changes.txt: $(ECO1)/route/routed.odb
+	$(call run_stage,count,ECO_DIR=$(ECO1) START_ODB=$(BUILD)/finish/final.odb openroad -python -no_init flow/eco1_count.py)
+
 # threshold swaps for the last timing misses, on extracted parasitics
-$(ECO1)/timing/inputs.sha: $(ECO1)/route/routed.odb FORCE
+$(ECO1)/timing/inputs.sha: $(ECO1)/route/routed.odb $(ECO1)/route/changes.txt FORCE
 	$(call stamp,$< $(FLOW_COMMON) constraints/mdp_flow.sdc constraints/mdp_core_clk.sdc constraints/mdp_electrical.sdc flow/eco1_slew.tcl flow/eco1_timing.tcl)
 
 $(ECO1)/timing/swaps.txt: $(ECO1)/timing/inputs.sha
@@ -72,7 +77,7 @@ $(ECO1)/timing/swaps.txt: $(ECO1)/timing/inputs.sha
 
 # fill, final database, netlist and parasitics
 $(ECO1)/finish/inputs.sha: $(ECO1)/route/routed.odb $(ECO1)/timing/swaps.txt FORCE
-	$(call stamp,$< $(ECO1)/timing/swaps.txt $(ECO1)/timing/routed.spef $(FLOW_COMMON) constraints/mdp_flow.sdc flow/eco1_slew.tcl flow/eco1_finish.tcl)
+	$(call stamp,$< $(ECO1)/timing/swaps.txt $(ECO1)/timing/routed.spef $(FLOW_COMMON) constraints/mdp_flow.sdc flow/eco1_slew.tcl flow/eco1_touch.tcl flow/eco1_finish.tcl)
 
 $(ECO1)/finish/final.odb: $(ECO1)/finish/inputs.sha
 	$(call run_stage,finish,ECO_DIR=$(ECO1) $(OPENROAD) flow/eco1_finish.tcl)

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco1_touch.tcl
 
 set eco $::env(ECO_DIR)
 read_db $eco/route/routed.odb
@@ -72,29 +73,9 @@ if {[llength $nets]} {
   foreach net $nets {
     dict set free [$net getName] 1
   }
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $free [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
-  foreach inst [$block getInsts] {
-    set touch 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [dict exists $free [[$iterm getNet] getName]]} {
-        set touch 1
-      }
-    }
-    if {!$touch} {
-      $inst setDoNotTouch 1
-    }
-  }
+  eco1_touch_only $free
   repair_design -slew_margin 10 -match_cell_footprint
-  foreach net [$block getNets] {
-    $net setDoNotTouch 0
-  }
-  foreach inst [$block getInsts] {
-    $inst setDoNotTouch 0
-  }
+  eco1_touch_all
 }
 
 # changed cells legalized around the locked start

@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/eco1_touch.tcl
 
 set eco $::env(ECO_DIR)
 read_db $::env(ECO_START)
@@ -695,36 +696,17 @@ foreach inst $added {
     }
   }
 }
-foreach net [$block getNets] {
-  if {![$net isSpecial] && ![dict exists $free_nets [$net getName]]} {
-    $net setDoNotTouch 1
-  }
-}
-foreach inst [$block getInsts] {
-  set free 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [dict exists $free_nets [$net getName]]} {
-      set free 1
-    }
-  }
-  if {!$free} {
-    $inst setDoNotTouch 1
-  }
-}
+eco1_touch_only $free_nets
 repair_design -slew_margin 30 -cap_margin 10 -match_cell_footprint
 repair_timing -setup -repair_tns 100 -match_cell_footprint
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 2 -max_buffer_percent 10 -match_cell_footprint
 set_dont_use $delay_cells
-foreach net [$block getNets] {
-  $net setDoNotTouch 0
-}
+eco1_touch_all
 set buffers {}
 set resized {}
 foreach inst [$block getInsts] {
-  $inst setDoNotTouch 0
   if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne [[$inst getMaster] getName] && [lsearch -exact $added $inst] < 0} {
     lappend resized $inst
   }

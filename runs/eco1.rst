@@ -91,59 +91,87 @@ of the port registers synthesized as registers with a synchronous reset, so
 they had other names than in release 1.0. The RTL now writes that mask as
 an AND, and every register keeps its release 1.0 name.
 
-Routing only what changed
-=========================
+Routing in the router's incremental mode
+========================================
 
-The router rips up and detours the wires of nets beside the ones that it
-routes. Routed as in release 1.0, the placed patch grew the signal wiring
-from 247,416 um to 256,461 um in the first pass, with 2,786 violations
-(407 after the second pass), and was stopped.
+flow/eco1_route.py routes the patch with every net a regular net under the
+full rules. The nets of release 1.0 keep their ROUTED wires and guides as
+release 1.0 left them. The patch's own nets (352, whose wires
+flow/eco1_patch.tcl destroyed) start without a wire, and so do the nets with
+an M1 or M2 shape over a pin of a new cell (361, one of them after
+DRT-1231, below). One ``detailed_route`` at the release 1.0 settings
+(``-drc_report_iter_step 5 -verbose 1``) at 12 threads then routes them.
+The stage writes route/routed.odb itself, and fails on a router violation
+left, a net without a wire, or a crash; flow/eco1_count.py then counts what
+changed against release 1.0 (section Results).
 
-flow/eco1_route.py therefore holds every net that keeps its wires: it copies
-the net's shapes to special wires, keeps its guides aside, and routes the
-nets without wires. The held nets then get their own wires back. Three
-faults came up on the way, each with its fix in the script:
+A net that keeps its wire counts as initially routed. The installed router's
+strategy asks for rip-up mode ALL in iterations 0 to 2, which it turns into
+INCR because nets are initially routed, so those iterations route only the
+nets without a wire; iteration 3 rips up the nets at a marker (DRC), and the
+later ones work on the tiles with markers. The log names each iteration's
+kind; the rip-up mode of each follows from the strategy table of the
+router's source, which the log does not print. No iteration reached the
+next ALL step of that table (iteration 17), which only a FIXED net turns
+into INCR::
 
-- The router could not reach pins of new cells under held M2 wires and
-  stopped at 19 shorts after eleven passes. Nets with an M1 or M2 shape
-  over a pin of a new cell are now routed again with the patch.
-- The router's write-back of pin access stopped with a segmentation fault
-  in ``dbITerm::setAccessPoint`` on the pins that it did not route. The
-  stored preferred access points are cleared before each route and
-  computed again.
-- The router does not apply corner spacing and end-of-line rules against
-  a special wire, so the sign-off's routing and DRC checks found 280 and 78
-  markers between routed and held wires on the first layout routed so. The
-  script now runs the router's own checker (``drt::check_drc``, on tiles of
-  40 um) after each round. A marker on a routed net has that net and every
-  net with a shape within 0.5 um of it taken up for the next round, since
-  an end-of-line marker names only the net whose line end it is. Markers of
-  the start's own nets alone were there before the change and are left.
-- A second route in the same process did not route the nets taken up after
-  the first, since the router keeps its own copy of the design, and left 19
-  nets open (found by the sign-off's lvs). Each round now runs in a process
-  of its own, and a round fails on a net left without wires.
+    iteration 0 (optimization, INCR)    3,593 violations
+    iteration 1 (optimization, INCR)      400
+    iteration 2 (optimization, INCR)      332
+    iteration 3 (optimization, DRC)        10
+    iteration 4 (guides tiles)              5
+    iteration 5 (stubborn tiles)            0
 
-The rounds of the layout in section Results (the last round's log was
-overwritten when the stage was started again after its last line, so the
-figures are those that it printed while it ran)::
+These figures are those of the run without FIXED wires (below); the earlier
+stop of "routed as in release 1.0" after two iterations, at 2,786 and 407
+violations, was an ordinary point of the same convergence.
 
-    eco1: 360 nets with wires over pins of the new cells routed again too
-    eco1: round 1, 31839 nets held, 718 nets routed
-    eco1: round 1, 39 checker markers, 39 on routed nets, 431 nets to take up
-    eco1: round 2, 47 checker markers, 47 on routed nets, 318 nets to take up
-    eco1: round 3, 17 checker markers, 17 on routed nets, 184 nets to take up
-    eco1: round 4, 6 checker markers, 6 on routed nets, 91 nets to take up
-    eco1: round 4, 1280 nets routed again so far
+DRT-1231
+--------
 
-The rounds did not reach zero within four, so six markers remain for the
-sign-off to judge (section Results). The stage stopped after the fourth
-round with an error, as the script then did, and its round-4 database was
-taken as routed.odb by hand; the script now writes the last round's
-database itself and leaves the markers to the sign-off.
+The first run stopped in iteration 2 with DRT-1231 on
+``u_train.even_entry[68]$_DFF_P_/D``, a pin of an untouched net
+(``u_train.slot_data[68]``) 0.81 um beside a new gate. The router raises
+DRT-1231 when none of a pin's access points lies inside the routing window
+that reads the pin. By the gcell grid (0.57 um) and the strategy table's
+windows for iteration 2 (7 gcells, offset -5), this pin's preferred access
+point lies 27 nm to the right of a window edge, so the window on the left
+reads the pin without holding its access point. Our reading, not traced
+further in the router's source: in release 1.0 that window had no marker in
+iteration 2 and was skipped, and here the new gate puts markers in it.
+The stored preferred access point of the pin was present and unchanged
+(``pin_access`` in a scratch session left it and the instance's pin-access
+index as they were), so clearing stored access points would not have
+helped, and none were cleared. The stage now starts such a net without a
+wire and routes again from the placed patch in a new process;
+flow/eco1_access_pins.txt lists the pins found so, and the stage prints any
+new one. The second attempt routed clean.
 
-No DRT-1231 came up: with every untouched net held, the router computes
-pin access for the pins that it routes and leaves the others as they are.
+The segmentation fault in ``dbITerm::setAccessPoint`` that the held-wire
+form met did not come up: with no net special, the router wrote back the
+access points of every pin without a fault.
+
+Clock nets
+----------
+
+The first clean run changed the wires of 863 nets against release 1.0: the
+patch's own 352, the 361 over new pins, and 162 others that the router
+ripped up near markers in iterations 3 to 5. 87 of those 162 were clock
+nets, the tree's root (``clk``, ``clk_regs``, ``clknet_0_clk``) among them,
+although [frozen] keeps the clock tree. 44 of them changed within 5 um of
+a new cell and the other 43 between 5 and 16 um from one (of the 75
+signal nets, 52 and 23); the router's log does not name the markers that
+led to each rip-up.
+
+A second run set the wire type of every clock net that kept its wire to
+FIXED (843 nets) before the route. It made the same six iterations with the
+same violation counts, and changed the same 863 nets; the two databases
+differ only in the stored wire type. The installed router does not take the
+net's wire type as a reason to keep a wire, so the stage sets no class of
+nets FIXED, and the clock nets stay free to move near markers. The 113
+clock nets routed again (26 over pins of new cells, 87 near markers) are
+counted in the figures below; the sign-off's clocks and frozen checks judge
+the tree that results.
 
 Timing
 ======
@@ -256,6 +284,50 @@ Not run on this layout: the project's own scripts (scan shift, MBIST,
 four-state, threshold share, floorplan, IR map), ``make clock-reports``, and
 ``signoff run signoff/mdp.toml``; the release 1.0 figures above are those
 of the first form's release clone.
+
+Second form: held wires
+=======================
+
+The second form of the route (commit d98100d) held every net that kept its
+wires as special wires: it copied the net's shapes to special wires, kept its
+guides aside, routed the nets without wires, and gave the held nets their own
+wires back. The router does not apply corner spacing and end-of-line rules
+against a special wire, so the sign-off's routing check found 568 markers
+and its DRC 167 (M2.S.6, M3.S.6, M4.S.2, M5.S.2) between routed and held
+wires. Between rounds the stage ran the router's own checker
+(``drt::check_drc`` on tiles of 40 um) in the process that had routed, and
+took up the nets at each marker; it found 39, 47, 17 and 6 markers in its
+four rounds. The router keeps its own copy of the design from one call to
+the next, and in that process the held nets were still special.
+
+The same checker in a fresh process (flow/drt_check_tiles.tcl, markers on
+the overlap of two tiles counted once) shows what the in-process check
+missed. On that form's final routed database it finds 903 markers, where the
+in-process check of the same round had found 6 and the sign-off's routing
+check 568. On release 1.0's final database, which the sign-off's routing
+check passes, it finds 361, so the checker's own count holds markers that
+the sign-off does not judge; 569 of the 903 are not among release 1.0's
+(472 corner spacing, 75 end-of-line keep-out, 22 end-of-line spacing),
+which matches the sign-off's 568::
+
+    drt_check_tiles: 505 Corner Spacing
+    drt_check_tiles: 289 Lef58EolKeepOut
+    drt_check_tiles: 53 Metal Spacing
+    drt_check_tiles: 50 Lef58SpacingEndOfLine
+    drt_check_tiles: 6 Min Width
+    drt_check_tiles: 903 markers in .../held/round_4.odb
+
+The held wires were the cause, so the third form routes every net as a
+regular net. On its routed database the same checker finds 380 markers, 22
+of them not among release 1.0's (14 end-of-line keep-out, 2 each of corner
+spacing, end-of-line spacing, metal spacing and minimum width), although
+the router ended with none; the sign-off judges them (section Results). The faults
+met on the way, which the third form no longer needs to mend: nets over
+pins of new cells were routed again with the patch (kept in the third
+form), the router's write-back of pin access stopped with a segmentation
+fault in ``dbITerm::setAccessPoint`` on pins of held nets (mended by
+clearing every stored access point), and a second route in one process did
+not route nets taken up after the first.
 
 First form
 ==========
