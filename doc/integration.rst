@@ -11,12 +11,16 @@ interface description (Interface of ``mdp``), which these notes do not
 repeat. They state what the core and the chip must provide, and what the
 views rest on.
 
-Figures that come from a run of the flow name the run. They are those of
-the release run (run record make signoff from a clone), in which ``make
+Figures that come from a run of the flow name the run. The hand-off views
+in views/ are those of release 1.1. ``make views`` wrote them from the
+ECO's final database (``build/eco1/finish/final.odb``) and ``make
+check-views`` read them against it, in the release 1.1 views build (working
+build, commit e9e2867). The label release run means the release run of
+release 1.0 (run record make signoff from a clone). In that run ``make
 signoff`` built the layout in a clone of the repository from an empty build
 folder at commit 4b624c8, then ran the hold ECO and every stage after it
-again at commit 43a1145. The final database, the views and the sign-off are
-those of the second pass.
+again at commit 43a1145. Its final database, views and sign-off are those
+of the second pass.
 
 Outline
 =======
@@ -145,9 +149,9 @@ abstract.
 
 The port budgets, the driving cell and the load at every port are those of
 the interface description (section Timing at the ports). The input pins
-present 4.7 to 7.2 fF and ``core_clk`` 25.4 fF, as the SS model gives them
-(release run). Bits 175 to 173 of ``trn0_record`` and ``trn1_record``
-are not read and have no load.
+present 4.7 to 7.2 fF and ``core_clk`` 26.2 fF, as the SS model gives them
+(release 1.1 views build). Bits 175 to 173 of ``trn0_record`` and
+``trn1_record`` are not read and have no load.
 
 Each signal pin of the abstract carries ``ANTENNAGATEAREA`` and
 ``ANTENNADIFFAREA`` in um2, with six decimals and no ``LAYER``. They are the
@@ -165,12 +169,13 @@ pin. The abstract gives no metal area of the block's own wiring
 wiring over these gates.
 
 The figures below are those of the committed abstract, which
-``flow/views_abstract.tcl`` wrote from the ECO layout of release 1.1 in the
-working build (run record Release 1.1 ECO: TABLE_OFF, section Results).
-They equal those of the release 1.0 layout, since the patch taps the test
-inputs only behind their input buffers.
+``flow/views_abstract.tcl`` wrote from the ECO's final database in the
+release 1.1 views build. There ``make check-views`` found the figures of
+all 1,005 signal pins within 0.000001 um2 of their nets' cell pins. They
+equal those of the release 1.0 layout, since the patch taps the test inputs
+only behind their input buffers.
 
-.. list-table:: Antenna figures, release 1.1 layout
+.. list-table:: Antenna figures (release 1.1 views build)
    :header-rows: 1
 
    * - Pins
@@ -380,9 +385,9 @@ The block's internal paths were signed off with 33 ps of setup and 8 ps of
 hold uncertainty on both clocks, and the timing models contain no internal
 path, so the jitter of each clock at its pin must stay within these
 figures. The models carry the block's clock tree from the pin as its
-shortest and longest paths. For a rising ``core_clk`` these are 272 and
-341 ps at SS, 205 and 258 ps at TT and 167 and 210 ps at FF, without the
-on-chip variation (release run).
+shortest and longest paths. For a rising ``core_clk`` these are 274 and
+345 ps at SS, 207 and 261 ps at TT and 168 and 213 ps at FF, without the
+on-chip variation (release 1.1 views build).
 
 Reset
 =====
@@ -491,7 +496,7 @@ must allow for (the run record Hand-off views describes the comparison).
   The latest clock-to-output is later than the block's, which is
   pessimistic.
 
-.. list-table:: Margins that the core must add with the func models (release run)
+.. list-table:: Margins that the core must add with the func models (release 1.1 views build)
    :header-rows: 1
 
    * - Corner
@@ -499,17 +504,17 @@ must allow for (the run record Hand-off views describes the comparison).
      - Hold at inputs (ps)
      - Hold at the receivers of ``pred*`` (ps)
    * - SS
-     - 22.8
-     - 21.2
+     - 27.5
+     - 21.0
      - 30.8
    * - TT
-     - 16.4
-     - 15.5
+     - 20.2
+     - 15.6
      - 21.3
    * - FF
-     - 13.0
+     - 15.8
      - 12.4
-     - 14.8
+     - 14.9
 
 Constraints
 ===========
@@ -530,9 +535,9 @@ inside the block. An input delay is the budget plus the reference
 register's arrival, and an output delay is the budget less it. The late
 arrival goes into ``-max`` delays and the early arrival into ``-min``
 delays, as sign-off's timer takes them with the 5% on-chip variation. In
-func mode at SS, for example, a lookup must arrive by 906.3 ps after the
-``core_clk`` edge, which is the 500 ps budget plus 406.3 ps. A single file
-cannot serve every corner, since the arrival at FF is 146 to 183 ps earlier
+func mode at SS, for example, a lookup must arrive by 910.4 ps after the
+``core_clk`` edge, which is the 500 ps budget plus 410.4 ps. A single file
+cannot serve every corner, since the arrival at FF is 147 to 183 ps earlier
 than at SS. The files of one mode differ only in these delays.
 
 Like sign-off, each file drives every input through ``BUFx2_ASAP7_75t_L``,
@@ -540,14 +545,13 @@ the clock ports included. The edge that the delays count from therefore
 lies at the input of that cell, and each arrival includes the cell's delay
 into the clock net. The Liberty models have no driving cell and count their
 arcs from the edge at the pin. Counted from the pin, a lookup at SS must
-arrive by 818.2 ps (906.3 ps less the cell's 88.1 ps).
+arrive by 819.5 ps (910.4 ps less the cell's 90.9 ps).
 
 The figures in this section come from ``make views`` and ``make
-check-views`` run again on the release run's final database, where the
-abstract and the timing models came out identical to the delivered ones
-(views build on the release database).
+check-views`` in the release 1.1 views build, whose abstract and timing
+models are the ones delivered in views/.
 
-.. list-table:: Reference register arrival added to the port budgets, late and early (views build on the release database)
+.. list-table:: Reference register arrival added to the port budgets, late and early (release 1.1 views build)
    :header-rows: 1
 
    * - Mode
@@ -557,26 +561,26 @@ abstract and the timing models came out identical to the delivered ones
      - FF (ps)
    * - func
      - ``core_clk``
-     - 406.3 and 348.9
-     - 295.1 and 255.4
-     - 232.8 and 202.1
+     - 410.4 and 352.4
+     - 298.4 and 257.4
+     - 235.1 and 204.1
    * - mbist
      - ``core_clk``
-     - 403.4 and 347.0
-     - 293.5 and 253.5
-     - 231.2 and 200.9
+     - 407.6 and 350.0
+     - 296.4 and 255.9
+     - 233.6 and 202.8
    * - capture
      - ``core_clk``
-     - 405.3 and 350.1
-     - 294.5 and 256.0
-     - 232.9 and 202.1
+     - 409.5 and 353.3
+     - 298.4 and 257.5
+     - 235.1 and 204.1
    * - shift
      - ``test_clk``
-     - 431.8 and 375.1
-     - 314.0 and 274.2
-     - 249.0 and 217.5
+     - 432.9 and 375.7
+     - 314.9 and 274.6
+     - 249.5 and 217.9
 
-.. list-table:: Delay of the driving cell into the clock net, late and early (views build on the release database)
+.. list-table:: Delay of the driving cell into the clock net, late and early (release 1.1 views build)
    :header-rows: 1
 
    * - Clock
@@ -586,9 +590,9 @@ abstract and the timing models came out identical to the delivered ones
      - FF (ps)
    * - ``core_clk``
      - func, mbist, capture
-     - 88.1 and 79.4
-     - 63.4 and 57.2
-     - 50.6 and 45.6
+     - 90.9 and 81.8
+     - 65.3 and 58.9
+     - 52.2 and 47.1
    * - ``test_clk``
      - shift
      - 14.1 and 12.4
@@ -601,7 +605,7 @@ and fails on any warning, for example a name that matches nothing. With the
 corner's parasitics it then compares the worst setup and hold slack, and
 those of every port, with sign-off's own reading of the mode on the final
 database, and fails on a difference above 0.1 ps. All twelve files passed,
-with 2,012 slacks compared in each (views build on the release database).
+with 2,012 slacks compared in each (release 1.1 views build).
 
 Test
 ====
@@ -744,11 +748,12 @@ is placed in R0 with a margin of 17.28 um, a whole number of sites, rows
 and track pitches, so that every signal pin falls on a wrapper track. Then
 23 pins on the west, north and south edges are routed through buffers to
 wrapper ports, both supplies are joined and the paths into and out of the
-block are timed at SS, TT and FF (run record Integration trial). Every pin
-was reached on its own layer from outside its edge, and the router left no
-violation. Since M9 is obstructed over the whole block, the supply pins can
-only be reached from above, as the bumps reach them, and the core's grid
-cannot join them on M9 or below.
+block are timed at SS, TT and FF (run record Integration trial). The
+trial read the views of release 1.0. Every pin was reached on its own layer
+from outside its edge, and the router left no violation. Since M9 is
+obstructed over the whole block, the supply pins can only be reached from
+above, as the bumps reach them, and the core's grid cannot join them on M9
+or below.
 
 The trial counts the port budgets from the mean of the model's shortest and
 longest clock tree paths (306.5 ps at SS, 231.7 ps at TT and 188.5 ps at

@@ -9,11 +9,12 @@ a copy under build/eco1/src. The stages are ``make eco1-src``,
 ``eco1-synth``, ``eco1-patch``, ``eco1-proof``, ``eco1``, ``eco1-timing``
 and ``eco1-finish``.
 
-This record covers the second form of the ECO. The first form copied the
-whole resynthesized cone of every endpoint that TABLE_OFF reaches and
-routed every net near a new cell again (section First form). It is
-replaced, and its patcher (flow/eco_patch.py) is removed, since no stage
-needs it any more.
+This record covers the directed patch and its third routing method, the
+router's incremental mode. The first form copied the whole resynthesized
+cone of every endpoint that TABLE_OFF reaches and routed every net near a
+new cell again (section First form); its patcher is removed. The second
+form routed the directed patch with every untouched net held as special
+wires (section Second form: held wires).
 
 The patch
 =========
@@ -205,85 +206,115 @@ of the new flops to SLVT, and found no net over the slew limit.
      - +73.7 ps (34 swaps)
      - 19 nets of the second round left open (lvs); each round now runs in
        a process of its own
-   * - this layout, four rounds
+   * - held wires, four rounds (second form)
      - -4.9 ps
      - +74.6 ps (63 swaps)
      - the neighbours taken up in the later rounds were routed again with
        longer paths, which the swaps mend
+   * - incremental route (third form)
+     - -1.2 ps
+     - +76.9 ps (58 swaps to SLVT, one flop to a slower flavour for hold)
+     - the patch's gates on the terms load paths that release 1.0 left at
+       +77.5 ps; the swaps mend them
 
 Results
 =======
 
-``signoff run signoff/mdp_eco1.toml`` on this layout in the working build
-(commit d98100d, release 1.0 database of the first form's release clone)
-ended SIGNOFF FAIL: 26 checks passed, routing, drc, rebuilt and record
-failed, and one goal is open. rebuilt failed because the views of this
-layout were written after the run started; they are the committed ones
-now. record compares with the first form's figures in runs/signoff.csv.
+The release run of release 1.1 (section Release run) and the working build
+gave the figures below. ``signoff run signoff/mdp_eco1.toml`` on the third
+form in the working build at commit e9e2867 passed 29 checks, routing, drc,
+lvs, frozen, clocks and slack among them. The wire goal is open (in
+signoff/pending), and record failed there only because runs/signoff.csv
+still held the first form's figures.
 
-.. list-table:: Release 1.0, the first form and this ECO
+The ECO stage counts (flow/eco1_count.py, route/changes.txt)::
+
+    eco1: cells added: 194
+    eco1: cells removed: 1
+    eco1: nets routed again: 863 (the patch's own 352, release 1.0 nets 511: 349 over pins of new cells, 162 others)
+    eco1: clock nets routed again: 113 (26 over pins of new cells, 87 others)
+    eco1: signal wire: 253146 um against release 1.0's 247755 um (+2.18%)
+    eco1: signal wire of the patch's own nets: 8124 um
+    eco1: signal wire of the release 1.0 nets: 245022 um against 244987 um in release 1.0 (+34 um)
+
+The signal wire grows by 5,391 um. The patch's own nets take 5,356 um of
+it: they are 8,124 um long where the release 1.0 nets that they replace
+took 2,768 um. They carry the two terms, through buffers of their own, and
+the seven TABLE_OFF bits to gates beside the pins that they mask, which lie
+all over the block. The nets of
+release 1.0 grew by 34 um. The 2% goal allows 4,949 um, which the patch's
+own fanout alone exceeds, so no route of this patch meets it. The
+sign-off measures the wire a little differently (247,416 um for release
+1.0, 2.528e5 um here) and counts 877 nets routed again.
+
+.. list-table:: Release 1.0 and the three forms of the ECO
    :header-rows: 1
 
    * - Figure
      - Release 1.0
      - First form (release clone)
-     - This ECO (working build)
+     - Held wires (working build, d98100d)
+     - Incremental route (third form)
    * - verdict of the configuration
      - SIGNOFF PASS
      - SIGNOFF OPEN
      - SIGNOFF FAIL (routing, drc)
+     - SIGNOFF OPEN (wire goal)
    * - setup at SS
      - +77.5 ps
      - +2.0 ps
      - +74.6 ps
+     - +76.9 ps
    * - hold, worst corner and mode
      - +3.0 ps
      - +2.95 ps
      - +1.9 ps (FF, shift)
+     - +2.8 ps (FF, func and shift)
    * - cells added, removed, resized
      - 
      - 3,587, 2,636, 121
      - 194, 1, 40
-   * - nets routed again
+     - 194, 1, 36
+   * - nets routed again (sign-off)
      - 
      - 19,815
      - 1,226
-   * - signal wire length
+     - 877
+   * - signal wire length (sign-off)
      - 247,416 um
      - 305,500 um (+23%)
      - 253,435 um (+2.4%)
-   * - vias
+     - 2.528e5 um (+2.2%)
+   * - vias (router)
      - 353,415
      - 401,025
      - 365,532
-   * - placed cells, cell area
-     - 31,847, 4,637.0 um2
-     - 32,798, 4,720.4 um2
-     - 32,040, 4,658.7 um2
+     - 357,880
+   * - cell area
+     - 4,637.0 um2
+     - 4,720.4 um2
+     - 4,658.7 um2
+     - 4,658.7 um2
    * - router markers, DRC markers
      - 0, 0
      - 0, 0
      - 568, 167
-   * - static IR drop (sign-off)
+     - 0, 0
+   * - static IR drop (sign-off, VDD)
      - 0.93%
      - 0.94%
+     - 0.93%
      - 0.93%
    * - power (workload)
      - 51.95 mW
      - 52.01 mW
      - 52.02 mW
+     - 52.02 mW
 
-The ECO's goals in signoff/mdp_eco1.toml read: cells added 194 (at most
-300), removed 1 (at most 20), nets routed again 1,226 (at most 1,500), setup
-+74.6 ps (at least +67.5), hold +1.9 ps (at least 0), all met; signal wire
-253,435 um against at most 252,365 um, missed by 0.4 points.
-equiv, rtl, frozen, lvs, slack, electrical, clocks, bench, gatesim,
-coverage and mutants passed.
-
-Not run on this layout: the project's own scripts (scan shift, MBIST,
-four-state, threshold share, floorplan, IR map), ``make clock-reports``, and
-``signoff run signoff/mdp.toml``; the release 1.0 figures above are those
-of the first form's release clone.
+The goals read: cells added 194 (at most 300), removed 1 (at most 20),
+nets routed again 877 (at most 1,500), setup +76.9 ps (at least +67.5),
+hold +2.8 ps (at least 0), all met, and signal wire 2.528e5 um against at
+most 252,365 um, missed by 0.2 points.
 
 Second form: held wires
 =======================

@@ -236,6 +236,15 @@ runs that decided something follow the table.
      - 568 router, 167 DRC markers
      - 4,659
      - 194 added, 1 removed, 1,226 nets routed again, 32,040 placed
+   * - working build, directed patch, incremental route, commit e9e2867 (routed)
+     - SIGNOFF FAIL mdp_eco1, 29 checks passed; record failed on the first form's figures, wire goal open
+     - +76.9 / +76.9
+     - 0
+     - +2.8
+     - n/a
+     - 0
+     - 4,659
+     - 194 added, 1 removed, 877 nets routed again, 32,054 placed
 
 Records
 =======

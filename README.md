@@ -21,59 +21,62 @@ field keeps predicting from the tables that remain (doc/interface.rst,
 section Table disable). It also adds sign-off mode `capture`, stand-alone
 hand-off constraints and an integration trial of the views.
 
-Release 1.1 is not signed off. The ECO is now a small patch at pins that
-release 1.0 already has (190-odd cells), proved equal to the resynthesized
-patched RTL before routing, and routed with every untouched net held.
-`signoff run signoff/mdp_eco1.toml` on its layout in the working build
-passes equiv, rtl, frozen, lvs, slack, electrical, bench, gatesim, coverage
-and mutants, but fails routing and drc: the router does not apply corner
-spacing and end-of-line rules against the special wires that hold the
-untouched nets, and leaves several hundred such markers between new and
-held wires (runs/eco1.rst). Those items, and the release run that they
-prevent, stand in signoff/pending. What has landed:
+Release 1.1 is not signed off: one goal of the ECO is missed. The ECO is a
+directed patch of 194 cells at pins that release 1.0 already has, proved
+equal to the resynthesized patched RTL before routing, and routed in the
+router's incremental mode, in which the nets of release 1.0 keep their
+wires and only the patch's nets and the nets over its pins are routed. In
+the release run (`make signoff` in a clean clone of commit e9e2867, see
+Targets and results), both configurations passed every check except the
+ECO's goal for signal wire: 2.528e5 um against at most 252,365 um (release
+1.0 plus 2%). The patch's own nets need 5,356 um more than the nets that
+they replace, which is more than the 2% on its own, while the nets of
+release 1.0 grew by 34 um (runs/eco1.rst). That goal is the one row of
+signoff/pending. What has landed:
 
-- the specification of TABLE_OFF with three outcomes restated for the new
-  mask positions, and its third review (doc/interface.rst,
-  doc/design_review.rst E13 to E17), with the RTL, model and testbench
-  changes as patches in eco/;
+- the specification of TABLE_OFF with three outcomes restated for the mask
+  positions, and its third review (doc/interface.rst, doc/design_review.rst
+  E13 to E17), with the RTL, model and testbench changes as patches in eco/;
 - the ECO stages on the routed release 1.0 database (`make eco1-src`,
   `eco1-synth`, `eco1-patch`, `eco1-proof`, `eco1`, `eco1-timing`,
   `eco1-finish`): flow/eco1_patch.tcl inserts the masks by query,
-  `eco1-proof` runs equiv and rtl on the placed patch, and
-  flow/eco1_route.py routes only the nets that changed;
-- the views of that layout in views/.
+  `eco1-proof` runs equiv and rtl on the placed patch, flow/eco1_route.py
+  routes in the router's incremental mode, and flow/eco1_count.py counts
+  what changed against release 1.0;
+- the views of the ECO's final database in views/, and integration notes
+  that describe them.
 
 ## Targets and results
 
-Figures for release 1.0 come from the sign-off run of the release 1.1
-clone of the first form of the ECO (commit 8d7cb36, runs/eco1.rst of that
-commit). Figures for release 1.1 come from `signoff run
-signoff/mdp_eco1.toml` on the layout that `make eco1-finish` built in the
-working build at commit d98100d, on the release 1.0 database of that clone
-(runs/eco1.rst, section Results). No release run was made for release 1.1.
+Figures come from the release run of release 1.1: `make signoff
+THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` in a
+clean clone of commit e9e2867 with an empty build folder and an empty HOME,
+which rebuilt release 1.0 and then the ECO, and ran both configurations'
+sign-off and the project's own scripts on both layouts (runs/eco1.rst,
+section Release run).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +74.6 ps, +441 ps in shift | both sign-offs |
-| ECO goals | setup within 10 ps of 1.0 (+67.5 ps); at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | setup +74.6 ps; 194 added, 1 removed, 1,226 nets; wire 253,435 um, missed (at most 252,365, open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
-| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF; 1.1: +1.9 ps at FF (shift) | both sign-offs |
+| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +76.9 ps, +441 ps in shift | both sign-offs |
+| ECO goals | setup within 10 ps of 1.0 (+67.5 ps); at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
+| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF; 1.1: +2.8 ps at FF (func and shift) | both sign-offs |
 | uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | both sign-offs |
 | lookups accepted | 2 per cycle | 2.0 in both releases | bench `test=workload` |
 | prediction latency | at most 6 cycles | 4 in both releases | bench `test=workload` |
 | TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL and on the ECO's netlist | bench, gatesim |
 | ECO equivalence | netlist equal to the resynthesized patched RTL | equiv and rtl 6 of 6 on the placed patch before routing and on the routed ECO | `make eco1-proof`, `signoff run signoff/mdp_eco1.toml` |
-| ECO size | plan: about 100 cells | 194 added (7 flops, 167 patch gates, 20 repair buffers), 1 removed, 40 resized in place, 0 moved | the same run |
-| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops (flow/eco1_patch.tcl); the shift simulation was not run on this layout | first form: scripts/scan_shift_sim.py |
-| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; not run on the 1.1 layout | scripts/vt_share.py |
+| ECO size | plan: about 100 cells | 194 added (7 flops, 167 patch gates, 20 repair buffers), 1 removed, 36 resized in place, 0 moved | the same run |
+| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops, every chain shifts through | scripts/scan_shift_sim.py |
+| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; 1.1: 12.2% of 32,054 | scripts/vt_share.py |
 | outline | frozen die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2, in both releases | sign-off goal, scripts/check_floorplan.tcl |
 | routing layers | signals M1 to M7 | M2 to M7 used, none on M8 or M9, in both | sign-off routing |
-| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS (1.0); sign-off 0.93% in both; own map not run on the 1.1 layout | flow/ir_map.py, sign-off ir |
-| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; `make clock-reports` not run on the 1.1 layout (sign-off clocks passes) | `make clock-reports` |
-| DRC and LVS | no error beyond a stock block's | 1.0 clean; 1.1: LVS clean, DRC 167 markers and 568 router markers (open in signoff/pending) | both sign-offs |
-| MBIST | all macros | 1.0: 2,561 cycles, a stuck bit in each macro flags its own; 1.1: bench and gatesim pass, the script was not run | scripts/mbist_sim.py |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS in both; sign-off 0.93% on VDD in both | flow/ir_map.py, sign-off ir |
+| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; 1.1: 53.1 ps at SS, at the clock pin of a TABLE_OFF flop | `make clock-reports` |
+| DRC and LVS | no error beyond a stock block's | clean in both releases (router markers 0) | both sign-offs |
+| MBIST | all macros | 2,561 cycles in both, a stuck bit in each macro flags its own | scripts/mbist_sim.py |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 in both | both sign-offs |
 | coverage | 90% lines and branches | 100% and 100% in both | both sign-offs |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.1 views of this layout with antenna figures; plain SDC for every mode and corner | `make views` |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | views of the ECO's final database with antenna figures; plain SDC for every mode and corner | `make views` |
 
 ## Release 1.0
 
@@ -91,27 +94,26 @@ release exactly as it was signed off, views and records included. The outline is
 
 ## Open items
 
-- The ECO's layout fails routing and drc: 568 router markers and 167 DRC
-  markers of corner spacing and end of line between the wires that the ECO
-  routed and the wires of untouched nets. The route holds every untouched
-  net as special wires so that it routes only what changed, and the router
-  does not apply those rules against special wires. Its own checker, run
-  between the rounds of flow/eco1_route.py, names only a few of them
-  (runs/eco1.rst). A plain detailed route of the whole layout routes every
-  net again in its first pass.
-- The signal wire is 2.4% over release 1.0's, against the goal of 2%, since
-  the 1,226 nets routed again detour round the held wires.
-- No release run was made: `make signoff` from a fresh clone was not run
-  on this form, and runs/signoff.csv still holds the first form's figures.
-  The own scripts, `make clock-reports` and `signoff run signoff/mdp.toml`
-  were not run on this layout.
+- Release 1.1 misses its signal wire goal: 2.528e5 um against at most
+  252,365 um (release 1.0 plus 2%). The patch's own nets are 5,356 um longer
+  than the nets that they replace, which alone exceeds the 2%, so no route of
+  this patch meets the goal; the nets of release 1.0 grew by 34 um. This is
+  the third routing method: the first form (a cone-copy patch) reached
+  305,500 um, and the held-wire route 253,435 um with markers that failed
+  routing and drc.
+- The incremental route changes the wires of 162 nets of release 1.0 that
+  it was not asked to route, 87 of them clock nets with the tree's root
+  among them, where it clears markers in its later iterations. Setting
+  their wire type FIXED changed nothing in the installed router. The
+  sign-off's clocks and frozen checks pass on the result (runs/eco1.rst).
+- The route stopped once with DRT-1231 on an untouched pin beside a new
+  gate, which the stage mends by routing that pin's net again
+  (flow/eco1_access_pins.txt). The cause in the router is read from its
+  source and not traced further.
 - The three restated outcomes of TABLE_OFF (doc/interface.rst, section
   Table disable) follow from the mask positions. With T0 off, a violation
   without a provider is trained as a T0 update, so T0 is turned on again only
   with a CLEAR, and two such violations leave the queue one a cycle.
-- flow/eco1_finish.tcl repeats the dont_touch steps of flow/eco1_patch.tcl
-  around its slew repair (a dozen lines); they were not moved into a shared
-  file.
 - The abstract's antenna figures are derived from the kit's cell layouts,
   since no LEF of the ASAP7 platform holds antenna data or rules. No
   antenna check has judged them, and a macro pin on a port's net would add
