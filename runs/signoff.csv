@@ -22,16 +22,16 @@ mdp_eco1,bench_lookup_latency,4
 mdp_eco1,bench_lookup_rate,2
 mdp_eco1,bench_mbist_cycles,2561
 mdp_eco1,bench_training_dropped,0
-mdp_eco1,cell_area_um2,4720.36
+mdp_eco1,cell_area_um2,4658.73
 mdp_eco1,core_area_um2,16342.7
 mdp_eco1,die_area_um2,17531.5
 mdp_eco1,excepted_endpoints,8
 mdp_eco1,exceptions,16
-mdp_eco1,hold_slack_ns,0.00295
+mdp_eco1,hold_slack_ns,0.002776
 mdp_eco1,max_delays_ns,0.5
 mdp_eco1,period_ns,1.111
-mdp_eco1,power_mw,52.0107
-mdp_eco1,setup_slack_ns,0.00204
-mdp_eco1,synth_cells,28055
-mdp_eco1,timed_endpoints,49785
-mdp_eco1,wire_length_um,305500
+mdp_eco1,power_mw,52.0171
+mdp_eco1,setup_slack_ns,0.076905
+mdp_eco1,synth_cells,28519
+mdp_eco1,timed_endpoints,49092
+mdp_eco1,wire_length_um,252799
