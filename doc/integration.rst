@@ -14,8 +14,9 @@ views rest on.
 Figures that come from a run of the flow name the run. The hand-off views
 in views/ are those of release 1.1. ``make views`` wrote them from the
 ECO's final database (``build/eco1/finish/final.odb``) and ``make
-check-views`` read them against it, in the release 1.1 views build (working
-build, commit e9e2867). The label release run means the release run of
+check-views`` read them against it, in the release 1.1 views build. That
+build is the release run of release 1.1 (``make signoff`` in a clean clone
+of commit e9e2867), whose views equal the committed ones. The label release run means the release run of
 release 1.0 (run record make signoff from a clone). In that run ``make
 signoff`` built the layout in a clone of the repository from an empty build
 folder at commit 4b624c8, then ran the hold ECO and every stage after it

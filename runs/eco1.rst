@@ -220,12 +220,9 @@ of the new flops to SLVT, and found no net over the slew limit.
 Results
 =======
 
-The release run of release 1.1 (section Release run) and the working build
-gave the figures below. ``signoff run signoff/mdp_eco1.toml`` on the third
-form in the working build at commit e9e2867 passed 29 checks, routing, drc,
-lvs, frozen, clocks and slack among them. The wire goal is open (in
-signoff/pending), and record failed there only because runs/signoff.csv
-still held the first form's figures.
+The figures below are those of the release run (section Release run). The
+working build at the same commit gave the same routed and final databases
+byte for byte, and its sign-off the same figures.
 
 The ECO stage counts (flow/eco1_count.py, route/changes.txt)::
 
@@ -315,6 +312,69 @@ The goals read: cells added 194 (at most 300), removed 1 (at most 20),
 nets routed again 877 (at most 1,500), setup +76.9 ps (at least +67.5),
 hold +2.8 ps (at least 0), all met, and signal wire 2.528e5 um against at
 most 252,365 um, missed by 0.2 points.
+
+Release run
+===========
+
+``make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record`` ran in a clean clone of commit e9e2867, with an
+empty build folder and an empty HOME, in 2 h 21 min, and exited 0. It
+rebuilt release 1.0's final database byte for byte equal to the working
+build's, then the ECO, whose route took one attempt with the pin of
+flow/eco1_access_pins.txt and gave a routed and a final database byte for
+byte equal to the working build's. It wrote the views of the ECO's final
+database before the sign-off ran::
+
+    check-eco1-frozen: the committed exceptions are the ECO's
+    check_lef: build/views/mdp.lef matches build/eco1/finish/final.odb
+    SIGNOFF PASS mdp: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN mdp_eco1 (not signed off): 28 passed; open: goals; not applicable: lock, antenna, levels, faults, record
+
+lock was not applicable in the clone, whose folder has no copy of the
+locked limits beside it, and record wrote runs/signoff.csv. Every own
+script passed on both layouts:
+
+.. list-table:: Own scripts in the release run
+   :header-rows: 1
+
+   * - Script
+     - Release 1.0 layout
+     - Release 1.1 layout
+   * - scan shift (scripts/scan_shift_sim.py)
+     - 8 chains of 730 or 731 flops
+     - 8 chains of 731 or 732 flops
+   * - MBIST (scripts/mbist_sim.py)
+     - 2,561 cycles, each macro's stuck bit flags its own
+     - the same
+   * - four-state (scripts/fourstate_sim.py)
+     - no unknown control output (763 shifts)
+     - no unknown control output (764 shifts)
+   * - threshold share (scripts/vt_share.py)
+     - SLVT 12.1% of 31,861
+     - SLVT 12.2% of 32,054
+   * - floorplan (scripts/check_floorplan.tcl)
+     - clean
+     - clean
+   * - IR map at 1.25 times the workload (flow/ir_map.py)
+     - 0.92% VDD, 0.90% VSS
+     - 0.92% VDD, 0.90% VSS
+   * - clock-pin slew at SS (``make clock-reports``)
+     - 35.1 ps
+     - 53.1 ps, at the clock pin of T4's TABLE_OFF flop
+
+``signoff run signoff/mdp_eco1.toml --release`` then ran on that build,
+from a checkout of commit 4a341b8 (e9e2867 with the new runs/signoff.csv)
+beside the locked limits, in 7 min 9 s. It ended SIGNOFF FAIL with 30
+checks passed, lock and record among them, and goals failed on the signal
+wire alone, since a release run accepts no open item::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail wire_length_um: 2.528e+05 (at most 2.5236e+05) [open: ...]
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF FAIL mdp_eco1 (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+Release 1.1 is therefore not signed off. The best routed database is this
+one, and the wire goal stays in signoff/pending with its cause.
 
 Second form: held wires
 =======================

@@ -245,6 +245,15 @@ runs that decided something follow the table.
      - 0
      - 4,659
      - 194 added, 1 removed, 877 nets routed again, 32,054 placed
+   * - release run of release 1.1, make signoff in a clean clone of commit e9e2867 (routed)
+     - SIGNOFF PASS mdp (27 passed); SIGNOFF OPEN mdp_eco1, 28 passed, wire goal open; every own script passes on both layouts
+     - +76.9 / +76.9
+     - 0
+     - +2.8
+     - n/a
+     - 0
+     - 4,659
+     - 194 added, 1 removed, 877 nets routed again, 32,054 placed
 
 Records
 =======

@@ -32,7 +32,9 @@ ECO's goal for signal wire: 2.528e5 um against at most 252,365 um (release
 1.0 plus 2%). The patch's own nets need 5,356 um more than the nets that
 they replace, which is more than the 2% on its own, while the nets of
 release 1.0 grew by 34 um (runs/eco1.rst). That goal is the one row of
-signoff/pending. What has landed:
+signoff/pending, and `signoff run signoff/mdp_eco1.toml --release` on the
+release run's build ended SIGNOFF FAIL on it alone, with 30 checks passed.
+What has landed:
 
 - the specification of TABLE_OFF with three outcomes restated for the mask
   positions, and its third review (doc/interface.rst, doc/design_review.rst
@@ -83,13 +85,13 @@ section Release run).
 Release 1.0 stays as it was signed off, and `make` still rebuilds its
 database: rtl/, tb/, model/ and the flow up to build/finish are those of
 release 1.0 (RTL frozen at commit 9b0b3e1, release records at commit
-022e9a9, runs/release.rst). In the clean clone of the release 1.1 run the
-1.0 stages rebuilt build/finish/final.odb byte for byte equal to the
-release 1.0 build, and `signoff run signoff/mdp.toml`, now with mode
+022e9a9, runs/release.rst). In the release run of release 1.1 (commit
+e9e2867) the 1.0 stages rebuilt build/finish/final.odb byte for byte equal
+to the working build's, and `signoff run signoff/mdp.toml`, now with mode
 `capture`, ended SIGNOFF PASS with 27 checks passed, every own script
-passing on its netlist and layout (commit 8d7cb36). `make finish` rebuilds
-the release 1.0 database alone, and a checkout of commit 022e9a9 gives the
-release exactly as it was signed off, views and records included. The outline is a die of 184.464 x 95.040 um
+passing on its netlist and layout. `make finish` rebuilds the release 1.0
+database alone, and a checkout of commit 022e9a9 gives the release exactly
+as it was signed off, views and records included. The outline is a die of 184.464 x 95.040 um
 (17,531 um2) around a core of 180.144 x 90.720 um, in both releases.
 
 ## Open items
