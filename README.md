@@ -112,6 +112,11 @@ as it was signed off, views and records included. The outline is a die of 184.46
   gate, which the stage mends by routing that pin's net again
   (flow/eco1_access_pins.txt). The cause in the router is read from its
   source and not traced further.
+- scripts/check_floorplan.tcl counts scan flops by the x1 scan master, so
+  on the release 1.1 layout it reports 5,842 scan flops and does not check
+  the seven TABLE_OFF flops, which the patch's repair sized to SDFHx2 and
+  SDFHx3, for a chain. Its chain walk does pass through them (chains of 731
+  and 732), and scripts/scan_shift_sim.py shifts through every chain.
 - The three restated outcomes of TABLE_OFF (doc/interface.rst, section
   Table disable) follow from the mask positions. With T0 off, a violation
   without a provider is trained as a T0 update, so T0 is turned on again only
