@@ -9,8 +9,15 @@ SIGNOFF_CONFIG ?= signoff/mdp.toml
 PYTHON ?= python3
 
 OPENROAD = BUILD_DIR=$(BUILD) THREADS=$(THREADS) openroad -exit -no_init -threads $(THREADS)
-FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/checks.tcl
-SDC = $(wildcard constraints/*.sdc)
+# A speed grade names its settings file, which flow/settings.tcl reads, and
+# every file that the settings source; release 1.0 names none.
+GRADE_SETTINGS ?=
+GRADE_FILES ?=
+export GRADE_SETTINGS
+FLOW_COMMON = flow/setup.tcl flow/settings.tcl flow/checks.tcl $(GRADE_FILES)
+# the constraints that the stages read, named one by one
+SDC ?= constraints/mdp_func.sdc constraints/mdp_shift.sdc constraints/mdp_mbist.sdc constraints/mdp_capture.sdc \
+  constraints/mdp_flow.sdc constraints/mdp_core_clk.sdc constraints/mdp_test_clk.sdc constraints/mdp_electrical.sdc
 rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN))
 
 # A stage is redone when the hash of its inputs changes. The stamp is rewritten
@@ -43,7 +50,7 @@ gds: $(BUILD)/finish/final.gds
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,$(DESIGN) $(rtl_files) flow/synth.tcl flow/cells_map.v)
+	$(call stamp,$(DESIGN) $(rtl_files) flow/synth.tcl flow/settings.tcl $(GRADE_FILES) flow/cells_map.v)
 
 $(BUILD)/synth/mdp.v: $(BUILD)/synth/inputs.sha
 	$(call run_stage,synth,SYNTH_DIR=$(BUILD)/synth RTL_FILES="$(rtl_files)" yosys -c flow/synth.tcl)
@@ -161,7 +168,8 @@ $(LAYOUT)/clock_%.log: $(LAYOUT)/final.odb $(LAYOUT)/final.spef flow/clock_repor
 # SRAMs take the specification's power at their access rate, and the Liberty's
 # power gives an upper bound, which is reported and not judged.
 SIGNOFF_OUT ?= $(BUILD)/signoff/full
-IR_INPUTS = $(LAYOUT)/final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/activity.tcl flow/ir.tcl flow/ir_map.py
+IR_INPUTS = $(LAYOUT)/final.odb $(SIGNOFF_OUT)/power/instances.tsv $(SIGNOFF_OUT)/activity/activity.tcl flow/ir.tcl flow/ir_map.py \
+  flow/settings.tcl $(GRADE_SETTINGS)
 ir: $(LAYOUT)/final_ir.txt
 
 $(LAYOUT)/final_ir.txt: $(IR_INPUTS)
@@ -173,18 +181,18 @@ $(LAYOUT)/final_ir.txt: $(IR_INPUTS)
 	@cat $(@D)/ir_map.log $(@D)/ir_map_liberty.log > $@
 	@grep -E '^(VDD|VSS): worst|^ir_map' $(@D)/ir_map.log
 
-# whole sign-off from a clean checkout: release 1.0, then its ECO; the
-# command and the project's own scripts on both final netlists and layouts,
-# and the hand-off views of the ECO's layout. Every step runs, and any
-# failure fails.
+# whole sign-off from a clean checkout: release 1.0, then its ECO, then the
+# 1 GHz grade; the command and the project's own scripts on the three final
+# netlists and layouts, and the hand-off views of the ECO and the grade.
+# Every step runs, and any failure fails.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_OUT = $(BUILD)/signoff/eco1
 ECO1_VIEWS = VIEW_SRC=$(BUILD)/eco1/finish SIGNOFF_CONFIG=signoff/mdp_eco1.toml
 
 define own_scripts
 	$(PYTHON) scripts/scan_shift_sim.py $(1)/mdp.v || status=1; \
-	$(PYTHON) scripts/mbist_sim.py $(1)/mdp.v || status=1; \
-	$(PYTHON) scripts/fourstate_sim.py $(1)/mdp.v || status=1; \
+	$(PYTHON) scripts/mbist_sim.py $(2) $(1)/mdp.v || status=1; \
+	$(PYTHON) scripts/fourstate_sim.py $(2) $(3) $(1)/mdp.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(1)/final.odb || status=1; \
 	FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
 endef
@@ -193,17 +201,26 @@ signoff:
 	@$(MAKE) --no-print-directory finish
 	@$(MAKE) --no-print-directory eco1-finish
 	@$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+	@$(MAKE) --no-print-directory 1ghz-finish
+	@$(MAKE) --no-print-directory 1ghz-views
 	@status=0; \
 	$(MAKE) --no-print-directory check-eco1-frozen || status=1; \
 	$(MAKE) --no-print-directory check-views $(ECO1_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory 1ghz-check-views || status=1; \
+	$(MAKE) --no-print-directory 1ghz-floorplan-check-bad || status=1; \
+	$(MAKE) --no-print-directory 1ghz-frozen-bad || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(BUILD)/eco1/finish || status=1; \
+	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(GRADE)/finish $(GRADE_ENV) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/mdp_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory ir || status=1; \
 	$(MAKE) --no-print-directory ir LAYOUT=$(BUILD)/eco1/finish SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory ir LAYOUT=$(GRADE)/finish SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) $(GRADE_ENV) || status=1; \
 	$(call own_scripts,$(BUILD)/finish) \
-	$(call own_scripts,$(BUILD)/eco1/finish) \
+	$(call own_scripts,$(BUILD)/eco1/finish,,--design $(ECO1_DESIGN)) \
+	$(call own_scripts,$(GRADE)/finish,--period-ns 1.0,--design designs/mdp_1ghz.json) \
 	exit $$status
 
 # checks for every landing
@@ -222,7 +239,7 @@ check-floorplan-bad: $(BUILD)/place/placed.odb
 	@if FLOORPLAN_DB=$(BUILD)/place/bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place/check_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/place/check_bad.log
-	@for expected in 'table 2 banks are R0 and R0' 'port lkp0_valid is on the bottom edge' 'lie in the keep-out' 'does not end at scan_out' 'not the frozen' 'outside the frozen core'; do \
+	@for expected in 'table 2 banks are R0 and R0' 'port lkp0_valid is on the bottom edge' 'lie in the keep-out' 'does not end at scan_out' 'not the frozen' 'outside the frozen core' 'SDFHx2_ASAP7_75t_L flops are in no chain'; do \
 	  grep -q "$$expected" $(BUILD)/place/check_bad.log || { echo "check-floorplan-bad: missed '$$expected'"; exit 1; }; done
 	@echo "check-floorplan-bad: every planted fault was caught"
 
@@ -236,7 +253,7 @@ FORCE:
 
 # function checks and the landing run
 
-.PHONY: ci function function-eco1 picture
+.PHONY: ci function function-eco1 function-1ghz picture
 
 SIGNOFF_JOBS ?= $(shell nproc)
 
@@ -247,7 +264,11 @@ function:
 function-eco1: eco1-src
 	signoff run signoff/mdp_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco1
 
-ci: function function-eco1 flow-ci
+# the grade's limits and design file; its RTL and bench are release 1.1's
+function-1ghz: eco1-src
+	signoff run signoff/mdp_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/function_1ghz
+
+ci: function function-eco1 function-1ghz flow-ci
 
 # small layout picture for the README: the routed GDS, with M3, M4 and the
 # cell outlines shown
@@ -260,3 +281,4 @@ include flow/views.mk
 include flow/docs.mk
 include flow/eco1.mk
 include flow/integration.mk
+include flow/1ghz.mk

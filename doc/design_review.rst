@@ -363,3 +363,63 @@ to E17). E1 and E9 are superseded by E13 and E14.
      - wording
      - The row says that such a record always holds T0 index 0.
      - none needed
+
+Release 1.2, the 1 GHz speed grade
+==================================
+
+The plan of the 1 GHz grade was reviewed against the requirements, the
+limits of both grades and the parts of the flow that it reuses, by working
+the first builds of the grade through them. The grade's limits are no
+looser than those of the 900 MHz grade. None of the runs that cover G1 to
+G3 has been made yet, so every row is open.
+
+.. list-table:: Findings on the 1 GHz grade
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The placement stage places the edge pins again over the logic that
+       they feed, so in the grade's first placed run ``lkp0_pc`` and the
+       scan outputs would move and the block would no longer fit the core
+       tile of release 1.1. No limit compares pins.
+     - serious
+     - The floorplan reads every pin shape from the abstract of release 1.1
+       (views/mdp.lef) and fixes it before placement
+       (``place_pins_from_lef`` in flow/checks.tcl), and the pin placement
+       by edge does not run for the grade. The [frozen] table of
+       signoff/mdp_1ghz.toml starts from the final database of release 1.1
+       and keeps ports, pins, pin order and outline.
+     - frozen check of signoff/mdp_1ghz.toml, which must pass on the grade
+       and fail once on a layout with one pin moved (open: to be shown by
+       the release run and that failing run)
+   * - G2
+     - The shared scripts carried the period of release 1.0. Synthesis and
+       the core clock constraints set 1,111 ps and the budgets of 500, 611
+       and 556 ps, and the IR map took 1.8 mW per macro. The stamps of
+       release 1.0 took every constraint file by wildcard, so adding the
+       grade's files alone would change the floorplan, placement and clock
+       tree stamps of release 1.0.
+     - serious
+     - The period, the port budgets, the macro power and the grade's
+       settings are variables with the values of release 1.0 as defaults
+       (flow/settings.tcl, constraints/mdp_core_clk.sdc). The grade's
+       values are in constraints/1ghz/ and flow/1ghz/, and the stamps name
+       their constraint files one by one (SDC list of the Makefile).
+     - release run, which must rebuild releases 1.0 and 1.1 byte for byte
+       (open: to be shown by the release run)
+   * - G3
+     - A Liberty model of the grade named views/mdp_1ghz_func_ss.lib would
+       match the [[rebuilt]] pattern views/mdp_*.lib of release 1.1, which
+       the build of release 1.1 never writes, so the sign-off of release
+       1.1 would fail.
+     - minor
+     - The grade's views are in views/1ghz/ under the file names of
+       release 1.1, and the grade's configuration has its own [[rebuilt]]
+       entries, which the patterns of release 1.1 do not match.
+     - rebuilt checks of both configurations (open: to be shown by the
+       release run)

@@ -152,7 +152,8 @@ The port budgets, the driving cell and the load at every port are those of
 the interface description (section Timing at the ports). The input pins
 present 4.7 to 7.2 fF and ``core_clk`` 26.2 fF, as the SS model gives them
 (release 1.1 views build). Bits 175 to 173 of ``trn0_record`` and
-``trn1_record`` are not read and have no load.
+``trn1_record`` are not read and have no load. The budgets of the 1 GHz
+grade are given in section Speed grade of 1 GHz.
 
 Each signal pin of the abstract carries ``ANTENNAGATEAREA`` and
 ``ANTENNADIFFAREA`` in um2, with six decimals and no ``LAYER``. They are the
@@ -763,6 +764,48 @@ is then positive. Counted from the ``core_clk`` edge at the block's pin,
 hold at ``lkp1_valid`` misses by 210 ps and setup at ``pred0_valid`` by
 46 ps at SS, so the core's registers at the ports must see the clock about
 the block's insertion delay after its pin, as section Constraints gives it.
+
+Speed grade of 1 GHz
+====================
+
+Release 1.2 is a speed grade of release 1.1 with ``core_clk`` at 1 GHz
+(1.000 ns) in functional operation, MBIST and capture, so the core's clock
+controller also pulses capture at 1 GHz. Its function, outline, pins, macro
+placement and power grid are those of release 1.1, so it drops into the
+same core tile, and the pin positions, bump sites and conditions on the
+core in these notes apply to it. ``test_clk`` and shift are unchanged, and
+the jitter limits of section Clocks still hold.
+
+The grade assumes the neighbouring units at the budgets below. Each keeps
+the share of the cycle that it has at 900 MHz, and every port is still
+driven by a ``BUFx2`` cell and loaded with 4 fF.
+
+.. list-table:: Port budgets of the 1 GHz grade
+   :header-rows: 1
+
+   * - Ports
+     - Neighbour
+     - Budget at ``core_clk``
+   * - ``lkp*``, ``hist*``
+     - rename
+     - inputs arrive within 450 ps of the clock edge
+   * - ``trn*``
+     - load-store unit
+     - inputs arrive within 550 ps of the clock edge
+   * - ``pred*``
+     - rename
+     - outputs are taken 500 ps after the clock edge
+   * - ``scan_in``
+     - test controller
+     - inputs arrive within 450 ps of the clock edge
+   * - ``scan_out``, ``mbist_done``, ``mbist_fail``
+     - test controller
+     - outputs are taken 500 ps after the clock edge
+
+The hand-off views of the grade will be in views/1ghz/, written by ``make
+views`` from its own final database under the file names and the cell name
+(``mdp``) of release 1.1. The figures in these notes that name a run are
+those of release 1.1 and do not apply to the grade.
 
 Not established
 ===============

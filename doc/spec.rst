@@ -94,6 +94,9 @@ requests. The stage-3 read path and the path from the queue head to the
 write requests therefore keep their gates, and throughput and latency are
 unchanged.
 
+Release 1.2 is a second speed grade of release 1.1, with ``core_clk`` at
+1 GHz (section Speed grade of 1 GHz).
+
 Entry formats
 =============
 
@@ -745,3 +748,55 @@ pad.
 The limit is 3% of the supply at 1.25 times the peak-workload power. Drop is
 linear in current, so this is 2.4% at the peak power, which the sign-off
 check applies.
+
+Speed grade of 1 GHz
+====================
+
+Release 1.2 runs ``core_clk`` at 1 GHz for the faster bin of the core. Its
+function is that of release 1.1, TABLE_OFF included, and it behaves the same
+at the ports cycle for cycle, with a latency of four cycles and two lookups
+accepted every cycle. The testbench and model of release 1.1 check it
+unchanged. The grade takes the place of release 1.1 in the same core tile,
+so the outline, the pins (every shape from the abstract of release 1.1), the
+macro placement and the power grid are those of release 1.1.
+
+The grade is a new implementation from the RTL of release 1.1, not an ECO
+of the 900 MHz database. It is synthesized at 1.000 ns and placed, clocked
+and routed in a build folder of its own (``build/1ghz``), and it is signed
+off by its own configuration (``signoff/mdp_1ghz.toml``), with its own views
+in views/1ghz/. In capture, pulses of ``core_clk`` can be 1.000 ns apart.
+
+.. list-table:: Targets of the 1 GHz grade
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - ``core_clk``
+     - 1.000 ns in func, mbist and capture
+   * - ``test_clk``
+     - 10 ns in shift
+   * - uncertainty and OCV
+     - 33 ps for setup, 8 ps for hold, 5% OCV as at 900 MHz
+   * - ``lkp*``, ``hist*`` and ``scan_in`` inputs
+     - arrive 450 ps after the clock (45% of the cycle)
+   * - ``trn*`` inputs
+     - arrive 550 ps after the clock (55%)
+   * - ``pred*``, ``scan_out``, ``mbist_done`` and ``mbist_fail`` outputs
+     - needed 500 ps before the next clock (50%)
+   * - outline
+     - the frozen die of 184.464 x 95.040 um
+   * - macro power for the IR map
+     - 2.0 mW for a macro accessed every cycle
+   * - SLVT cells
+     - at most 25% of instances
+   * - static IR drop
+     - at most 3% per rail at 1.25 times the peak-workload power
+
+Every port budget takes the same share of the cycle as at 900 MHz. The macro
+power is the 1.8 mW of the 900 MHz grade scaled with the frequency, and the
+peak workload is that of the 900 MHz grade, run at 1 GHz.
+
+An RTL change for timing, if one is needed, goes into the grade's source
+only. It must keep the behaviour at the ports cycle for cycle and the
+latency of four cycles, and it must leave the stage-3 compare and select and
+the restore loop within one cycle each.

@@ -24,11 +24,91 @@ proc scan_excluded {name} {
   return 0
 }
 
+# the mode's constraints, from the directory that the settings name
+proc constraint_file {mode} {
+  return [file join $::constraints_dir mdp_$mode.sdc]
+}
+
+# a grade's script for this point of a stage, sourced at the top level
+proc stage_hook {name} {
+  if {[dict exists $::stage_hooks $name]} {
+    puts "hook $name: [dict get $::stage_hooks $name]"
+    uplevel #0 [list source [dict get $::stage_hooks $name]]
+  }
+}
+
+# Pins by edge, or, where the settings name an abstract, its pin shapes,
+# placed once and fixed so that the placement that follows keeps them.
 proc place_edge_pins {} {
+  if {$::pins_from_lef ne ""} {
+    place_pins_from_lef $::pins_from_lef
+    return
+  }
   foreach {edge patterns} [list top $::north_pins bottom $::south_pins left $::west_pins] {
     set_io_pin_constraint -region $edge:* -pin_names [get_ports $patterns]
   }
   place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+}
+
+# Every signal pin of the abstract, on the block's port of that name, with
+# the abstract's layer and rectangle. A port without a pin there, or a pin
+# without a port, stops the stage.
+proc place_pins_from_lef {lef} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set placed 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] eq "FIRM"} {
+      incr placed
+    }
+  }
+  if {$placed} return
+  set handle [open $lef]
+  set pins [dict create]
+  set name ""
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^  PIN (\S+)$} $line -> name]} {
+      set use ""
+      set layer ""
+    } elseif {$name ne "" && [regexp {^    USE (\w+) ;} $line -> use]} {
+    } elseif {$name ne "" && [regexp {^      LAYER (\w+) ;} $line -> layer]} {
+    } elseif {$name ne "" && [regexp {^        RECT ([\d.]+) ([\d.]+) ([\d.]+) ([\d.]+) ;} $line -> x1 y1 x2 y2]} {
+      if {$use eq "SIGNAL" || $use eq "CLOCK"} {
+        dict lappend pins $name [list $layer $x1 $y1 $x2 $y2]
+      }
+    } elseif {[regexp {^  END (\S+)$} $line -> ended] && $ended eq $name} {
+      set name ""
+    }
+  }
+  close $handle
+  set faults {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set port [string map {\\ {}} [$bterm getName]]
+    if {![dict exists $pins $port]} {
+      lappend faults "port $port has no pin in $lef"
+      continue
+    }
+    foreach shape [dict get $pins $port] {
+      lassign $shape layer x1 y1 x2 y2
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      if {$tech_layer eq "NULL"} {
+        lappend faults "pin $port is on unknown layer $layer"
+        continue
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $tech_layer {*}[lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+      $bpin setPlacementStatus FIRM
+    }
+    dict unset pins $port
+  }
+  dict for {port shapes} $pins {
+    lappend faults "pin $port of $lef has no port"
+  }
+  if {[llength $faults]} {
+    error "pins: [llength $faults] faults, [lrange $faults 0 4]"
+  }
+  puts "floorplan: [llength [$block getBTerms]] ports take their pins from $lef"
 }
 
 # every macro placed and fixed, inside the core, on the grid, on tracks and apart

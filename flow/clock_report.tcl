@@ -14,7 +14,7 @@ if {[file exists [file rootname $database].spef]} {
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_$mode.sdc
+read_constraints [constraint_file $mode]
 
 # every pin of the clock network, from the clock ports to the register and SRAM clock pins
 set block [ord::get_db_block]

@@ -249,7 +249,8 @@ write_db $build/cts/tree.odb
 
 # port budgets follow the tree
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_flow.sdc
+read_constraints [constraint_file flow]
+stage_hook cts_repair
 
 # setup, then hold at both corners
 repair_timing -setup -repair_tns 100

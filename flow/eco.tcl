@@ -39,7 +39,7 @@ proc slower_master {master} {
 }
 
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_flow.sdc
+read_constraints [constraint_file flow]
 report_worst_slack -max
 report_worst_slack -min
 
@@ -52,7 +52,7 @@ foreach inst [$block getInsts] {
 
 # setup: the logic cells of the slowest paths at SS go to SLVT, which keeps
 # footprint and pins, before the hold swaps below slow their launchers
-set setup_target 65.0
+set setup_target $::eco_setup_target
 set faster 0
 foreach path [find_timing_paths -path_delay max -slack_max $setup_target -group_path_count 200 -endpoint_path_count 1 -corner slow] {
   foreach point [get_property $path points] {

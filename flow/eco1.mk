@@ -32,7 +32,7 @@ $(ECO1)/src/applied: $(ECO1)/src/inputs.sha
 
 # the patched RTL, synthesized as release 1.0 was
 $(ECO1)/synth/inputs.sha: $(ECO1)/src/applied FORCE
-	$(call stamp,$(ECO1_DESIGN) $(eco1_files) flow/synth.tcl flow/cells_map.v)
+	$(call stamp,$(ECO1_DESIGN) $(eco1_files) flow/synth.tcl flow/settings.tcl flow/cells_map.v)
 
 $(ECO1)/synth/mdp.v: $(ECO1)/synth/inputs.sha
 	$(call run_stage,synth,SYNTH_DIR=$(ECO1)/synth RTL_FILES="$(eco1_files)" yosys -c flow/synth.tcl)

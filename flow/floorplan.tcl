@@ -3,7 +3,7 @@ source [file dirname [info script]]/setup.tcl
 read_verilog $build/synth/$top.v
 link_design $top
 apply_settings
-read_constraints $flow_dir/../constraints/mdp_flow.sdc
+read_constraints [constraint_file flow]
 
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
@@ -96,5 +96,6 @@ puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x 
 puts [format "floorplan: west strip %.2f um, channel %.2f um, pair %.2f um, row at y %.2f um, largest table %.1f um2" \
   $west_strip $channel $pair_width $row_y $largest]
 
+stage_hook floorplan_end
 file mkdir $build/floorplan
 write_db $build/floorplan/$top.odb

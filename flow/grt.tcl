@@ -5,7 +5,7 @@ apply_settings
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_flow.sdc
+read_constraints [constraint_file flow]
 
 # global route
 # M2 and M3 lose tracks to the cell pins and to the via stacks that the grid
@@ -29,6 +29,7 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
+stage_hook grt_repair
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -repair_tns 100
 unset_dont_use $delay_cells

@@ -6,7 +6,7 @@ read_db $build/cts/cts.odb
 apply_settings
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_$mode.sdc
+read_constraints [constraint_file $mode]
 
 unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -hold -hold_margin 2 -max_buffer_percent 40

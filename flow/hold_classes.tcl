@@ -7,7 +7,7 @@ apply_settings
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_constraints $flow_dir/../constraints/mdp_$mode.sdc
+read_constraints [constraint_file $mode]
 set block [ord::get_db_block]
 
 proc clock_leaf {inst} {

@@ -43,11 +43,12 @@ set names [dict create]
 foreach inst [$block getInsts] {
   dict set names [string map {\\ {}} [$inst getName]] [$inst getName]
 }
-# An SRAM takes the specification's 1.8 mW when accessed every cycle, times
+# An SRAM takes the specification's power when accessed every cycle
+# (sram_access_watts of the settings, 1.8 mW at 900 MHz), times
 # the share of the workload's cycles in which its chip enable is high, or
 # with SRAM_POWER=liberty its Liberty power, which is higher.
 set sram_model [expr {[info exists ::env(SRAM_POWER)] ? $::env(SRAM_POWER) : "spec"}]
-set sram_full_watts 1.8e-3
+set sram_full_watts $sram_access_watts
 set access_rate [dict create]
 if {$sram_model eq "spec"} {
   set activity [open $::env(ACTIVITY)]

@@ -30,22 +30,25 @@ connect_supplies
 puts "place: $swapped flops swapped to $scan_flop"
 
 apply_settings
-read_constraints $flow_dir/../constraints/mdp_flow.sdc
+read_constraints [constraint_file flow]
 
 # pins over the logic they feed
-set density [expr {$target_utilization + 0.12}]
+set density [expr {$target_utilization + $place_density_margin}]
 global_placement -skip_io -density $density
 place_edge_pins
 
 global_placement -timing_driven -density $density
+stage_hook place_global
 
 # scan chains by location
 # The flops are cut into bands of equal count from south to north. Each chain
 # runs east along the lower half of its band and back west along the upper
 # half, so that both of its ends lie at the west edge.
+# Timing-driven placement may have resized a scan flop, so flops are found
+# by their scan input rather than by the master.
 set flops {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $scan_master} continue
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
   lassign [$inst getLocation] x y
   lappend flops [list $inst $x $y]
 }
@@ -103,6 +106,7 @@ repair_design
 connect_supplies
 
 detailed_placement
+stage_hook place_end
 check_placement -verbose
 
 file mkdir $build/place

@@ -7,7 +7,7 @@ apply_settings
 estimate_parasitics -placement
 # port budgets count from the tree's mean arrival once it is built
 set ::clock_tree_built [expr {[info exists ::env(CLOCK_TREE)] && $::env(CLOCK_TREE)}]
-read_constraints $flow_dir/../constraints/mdp_$mode.sdc
+read_constraints [constraint_file $mode]
 
 set report [file rootname $database]_timing_$mode.txt
 report_worst_slack -max > $report

@@ -1,11 +1,18 @@
 set top mdp
 set platform $::env(FLOW_HOME)/platforms/asap7
 
+# clock period for synthesis, in ps, and the constraints that each stage reads
+set core_clk_period_ps 1111
+set synth_abc_script $::env(FLOW_HOME)/scripts/abc_speed.script
+set constraints_dir [file normalize [file dirname [info script]]/../constraints]
+
 # floorplan
 # outline frozen with the RTL, die and core in um
 set die_outline {0 0 184.464 95.040}
 set core_outline {2.16 2.16 182.304 92.88}
 set target_utilization 0.56
+# global placement's density: the target utilization plus this margin
+set place_density_margin 0.12
 set aspect_ratio 2.0
 set macro_master fakeram7_256x32
 set macro_halo 2.0
@@ -21,6 +28,9 @@ set south_pins {trn*}
 set west_pins {core_clk test_clk core_rst_n test_mode scan_en scan_in* scan_out* mbist_*}
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+# an abstract whose pin shapes are placed and fixed at the floorplan, in
+# place of the pin placement by edge; empty for release 1.0
+set pins_from_lef ""
 
 # scan
 set scan_chains 8
@@ -36,3 +46,17 @@ set supply_only_layers {M8 M9}
 set bump_pitch 50.0
 set bump_pad 16.0
 set bump_points {-6.0 0.0 6.0}
+
+# IR map: the specification's power of an SRAM accessed every cycle, in W
+set sram_access_watts 1.8e-3
+
+# scripts that a stage sources at its named points (stage_hook), and the
+# setup slack in ps under which the routed ECO moves logic to SLVT
+set stage_hooks [dict create]
+set eco_setup_target 65.0
+
+# A speed grade's settings file, named by GRADE_SETTINGS, overrides the
+# values above; release 1.0 reads none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

@@ -54,5 +54,5 @@ proc apply_settings {} {
 proc load_stage {odb mode} {
   read_db $odb
   apply_settings
-  read_constraints $::flow_dir/../constraints/mdp_$mode.sdc
+  read_constraints [constraint_file $mode]
 }

@@ -4,6 +4,8 @@ set top mdp
 set platform $::env(FLOW_HOME)/platforms/asap7
 set libdir $platform/lib/NLDM
 set out $::env(SYNTH_DIR)
+# the period, and a speed grade's settings
+source [file dirname [info script]]/settings.tcl
 
 # slow corner libraries
 set libs {}
@@ -61,7 +63,7 @@ set handle [open $constraints w]
 puts $handle "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $handle "set_load 3.898"
 close $handle
-abc -D 1111 -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $constraints {*}$lib_args {*}$dont_use_args
+abc -D $core_clk_period_ps -script $synth_abc_script -constr $constraints {*}$lib_args {*}$dont_use_args
 
 setattr -mod -unset keep_hierarchy mdp_sync*
 flatten

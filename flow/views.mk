@@ -1,17 +1,21 @@
 # hand-off views for chip integration, from the final database
 
 # The source database can be another layout of the block, for example that
-# of an ECO (make views VIEW_SRC=build/eco1/finish).
+# of an ECO (make views VIEW_SRC=build/eco1/finish). A speed grade's layout
+# also needs the grade's settings file in GRADE_SETTINGS, which names the
+# constraint folder, and the grade's constraint files added to SDC.
 VIEW_SRC ?= $(BUILD)/finish
 VIEW_SOURCES ?= $(BUILD)/pdn/sources.toml
 VIEW_DB = $(VIEW_SRC)/final.odb
 VIEWS ?= $(BUILD)/views
 CELL_ANTENNA = $(VIEWS)/cell_antenna.tsv
 VIEW_ENV = VIEW_DB=$(VIEW_DB) VIEW_SOURCES=$(VIEW_SOURCES) VIEWS_DIR=$(VIEWS) CELL_ANTENNA=$(CELL_ANTENNA)
+# the grade's settings file counts where GRADE_FILES leaves it out
+VIEW_COMMON = $(FLOW_COMMON) $(filter-out $(GRADE_FILES),$(GRADE_SETTINGS))
 
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift
-VIEW_SDC = $(filter-out constraints/mdp_flow.sdc,$(SDC))
+VIEW_SDC = $(filter-out %/mdp_flow.sdc,$(SDC))
 VIEW_LIBS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdp_$(mode)_$(corner).lib))
 STA ?= sta
 
@@ -64,7 +68,7 @@ $(CELL_ANTENNA): flow/cell_antenna.py $(CELL_GDS)
 
 # abstract and netlist
 $(VIEWS)/abstract.sha: $(VIEW_DB) $(CELL_ANTENNA) FORCE
-	$(call stamp,$< $(VIEW_SOURCES) $(CELL_ANTENNA) $(FLOW_COMMON) flow/views_abstract.tcl)
+	$(call stamp,$< $(VIEW_SOURCES) $(CELL_ANTENNA) $(VIEW_COMMON) flow/views_abstract.tcl)
 
 $(VIEWS)/mdp.lef: $(VIEWS)/abstract.sha
 	$(call run_view,abstract,$(VIEW_ENV) $(OPENROAD) flow/views_abstract.tcl)
@@ -73,7 +77,7 @@ $(VIEWS)/mdp.v: $(VIEWS)/mdp.lef
 
 # parasitics, one file a corner
 $(VIEWS)/parasitics.sha: $(VIEW_DB) FORCE
-	$(call stamp,$< $(FLOW_COMMON) flow/views_spef.tcl)
+	$(call stamp,$< $(VIEW_COMMON) flow/views_spef.tcl)
 
 $(VIEWS)/mdp_ss.spef: $(VIEWS)/parasitics.sha
 	$(call run_view,parasitics,$(VIEW_ENV) $(OPENROAD) flow/views_spef.tcl)
@@ -87,7 +91,7 @@ view_corner = $(word 2,$(subst _, ,$*))
 .SECONDARY: $(addsuffix .sha,$(VIEW_LIBS))
 
 $(VIEWS)/mdp_%.lib.sha: $(VIEWS)/mdp_ss.spef FORCE
-	$(call stamp,$(VIEW_DB) $(VIEWS)/mdp_$(view_corner).spef constraints/views/model_$(view_mode).sdc $(VIEW_SDC) $(FLOW_COMMON) flow/views_model.tcl scripts/port_timing.tcl)
+	$(call stamp,$(VIEW_DB) $(VIEWS)/mdp_$(view_corner).spef constraints/views/model_$(view_mode).sdc $(VIEW_SDC) $(VIEW_COMMON) flow/views_model.tcl scripts/port_timing.tcl)
 
 $(VIEWS)/mdp_%.lib: $(VIEWS)/mdp_%.lib.sha
 	$(call run_view,model_$*,MODE=$(view_mode) CORNER=$(view_corner) $(VIEW_ENV) $(OPENROAD) flow/views_model.tcl)
@@ -97,7 +101,7 @@ $(VIEWS)/mdp_%.lib: $(VIEWS)/mdp_%.lib.sha
 .SECONDARY: $(patsubst $(VIEWS)/sdc/%.sdc,$(VIEWS)/sdc_check/%.sha,$(VIEW_CONSTRAINTS))
 
 $(VIEWS)/sdc_check/mdp_%.sha: $(VIEWS)/mdp_ss.spef FORCE
-	$(call stamp,$(VIEW_DB) $(VIEWS)/mdp_$(view_corner).spef constraints/mdp_$(view_mode).sdc $(VIEW_SDC) /opt/signoff/sdc.tcl $(FLOW_COMMON) flow/views_constraints.tcl)
+	$(call stamp,$(VIEW_DB) $(VIEWS)/mdp_$(view_corner).spef constraints/mdp_$(view_mode).sdc $(VIEW_SDC) /opt/signoff/sdc.tcl $(VIEW_COMMON) flow/views_constraints.tcl)
 
 $(VIEWS)/sdc/mdp_%.sdc: $(VIEWS)/sdc_check/mdp_%.sha
 	@mkdir -p $(@D)

@@ -169,17 +169,21 @@ foreach bterm [$block getBTerms] {
 }
 
 # scan chains: each from scan_in[i] to scan_out[i], through buffers only
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
 proc buffer_output {iterm} {
   set master [[$iterm getInst] getMaster]
   if {![string match BUF* [$master getName]] && ![string match HB* [$master getName]]} {
     return ""
   }
-  foreach other [[$iterm getInst] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getNet]
-    }
-  }
-  return ""
+  return [output_net [$iterm getInst]]
 }
 
 proc next_flops {net} {
@@ -219,8 +223,6 @@ proc reaches_port {net port} {
   return 0
 }
 
-# the hold ECO may move scan flops to another threshold flavour
-set scan_cell [regsub {_ASAP7_75t_[A-Z]+$} $scan_flop {}]
 set chained [dict create]
 set lengths {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -248,7 +250,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     dict set chained $flop $chain
     incr length
     set last $flop
-    set net [[$flop findITerm QN] getNet]
+    set net [output_net $flop]
   }
   if {$last eq "" || ![reaches_port $net $scan_out]} {
     fault "chain $chain does not end at scan_out\[$chain\]"
@@ -258,25 +260,42 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   }
   lappend lengths $length
 }
+
+# Scan flops are found by their SI pin and plain flops by their CLK and D
+# pins, because resizing and threshold swaps change the master's name.
 set total 0
-set unchained {}
+set masters [dict create]
+set unchained [dict create]
+set excluded {}
 foreach inst [$block getInsts] {
-  if {[string match ${scan_cell}_ASAP7_75t_* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[$master getType] ne "CORE"} continue
+  if {[$master findMTerm SI] ne "NULL"} {
     incr total
+    dict incr masters [$master getName]
     if {[scan_excluded [$inst getName]]} {
       fault "synchronizer flop [$inst getName] is a scan flop"
     }
     if {![dict exists $chained $inst]} {
-      lappend unchained [$inst getName]
+      dict lappend unchained [$master getName] [$inst getName]
     }
-  } elseif {[[$inst getMaster] getType] eq "CORE" && [string match DFF* [[$inst getMaster] getName]] && ![scan_excluded [$inst getName]]} {
-    fault "flop [$inst getName] is not a scan flop"
+  } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm D] ne "NULL"} {
+    if {[scan_excluded [$inst getName]]} {
+      lappend excluded [$inst getName]
+    } else {
+      fault "flop [$inst getName] is not a scan flop"
+    }
   }
 }
-if {[llength $unchained]} {
-  fault "[llength $unchained] scan flops are in no chain, such as [lindex $unchained 0]"
+dict for {master names} $unchained {
+  fault "[llength $names] $master flops are in no chain, such as [lindex $names 0]"
+}
+if {![llength $excluded]} {
+  fault "no flop matches scan_excluded ($scan_excluded)"
 }
 puts "scan: $scan_chains chains of [join $lengths {, }] flops, $total scan flops"
+puts "scan: [join [lmap {name count} $masters {format "%d %s" $count $name}] {, }]"
+puts "scan: [llength $excluded] flops left out of scan, [join $excluded {, }]"
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fault "chains are not balanced: [join $lengths {, }]"
 }

@@ -1,6 +1,7 @@
 set views $::env(VIEWS_DIR)
 set corner $::env(CORNER)
-set platform $::env(FLOW_HOME)/platforms/asap7
+source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/../flow/checks.tcl
 source [file dirname [info script]]/port_timing.tcl
 
 # the model first, since the first library sets the units (ps), then the

@@ -9,7 +9,7 @@ SCRIPT = "fourstate_sim"
 CONTROLS = re.compile(r"^(pred\d+_valid|pred\d+_hit|mbist_done|mbist_fail)$")
 
 
-def bench(netlist, controls, starts, idle, lookups, shift):
+def bench(netlist, controls, starts, idle, lookups, shift, half_period):
     declarations, instance = netsim.port_declarations(netlist)
     inputs = [name for name, direction in netlist.ports.items() if direction == "input"]
     clear = "\n".join(f"    {name} = '0;" for name in inputs)
@@ -38,7 +38,7 @@ module fourstate_bench;
 {instance}
 
   always begin
-    #0.556;
+    #{half_period};
     core_clk = core_running ? !core_clk : 1'b0;
   end
 
@@ -154,6 +154,8 @@ def main():
     parser.add_argument("--idle", type=int, default=32, help="idle cycles after reset")
     parser.add_argument("--lookups", type=int, default=320, help="cycles of lookups, past the table clear")
     parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--period-ns", type=float, default=1.111, help="core_clk's period")
+    parser.add_argument("--design", default="design.json", help="design file whose RTL the netlist is compared with")
     parser.add_argument("--work", help="folder for the bench and logs")
     arguments = parser.parse_args()
     timer = netsim.Timer()
@@ -177,14 +179,15 @@ def main():
             starts[chain.index] = len(chain.flops)
     shift = max(starts.values()) + 32
     rtl_starts = {chain: 0 for chain in range(arguments.chains)}
+    half_period = netsim.half_period(arguments.period_ns)
 
     runs = {
-        "rtl": ([arguments.model] + netsim.rtl_files(), rtl_starts),
+        "rtl": ([arguments.model] + netsim.rtl_files(arguments.design), rtl_starts),
         "netlist": ([library, arguments.model, netlist.path.resolve()], starts),
     }
     started = {}
     for name, (sources, chain_starts) in runs.items():
-        text = bench(netlist, controls, chain_starts, arguments.idle, arguments.lookups, shift)
+        text = bench(netlist, controls, chain_starts, arguments.idle, arguments.lookups, shift, half_period)
         (work / f"fourstate_{name}.v").write_text(text)
         binary = netsim.compile_bench(work, f"fourstate_{name}", [work / f"fourstate_{name}.v"] + sources, "fourstate_bench")
         started[name] = netsim.start_bench(work, f"fourstate_{name}", binary)

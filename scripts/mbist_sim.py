@@ -9,7 +9,7 @@ SCRIPT = "mbist_sim"
 STUCK_MODEL = netsim.ROOT / "tests" / "cases" / "fakeram7_256x32_stuck.sv"
 
 
-def bench(netlist, limit):
+def bench(netlist, limit, half_period):
     declarations, instance = netsim.port_declarations(netlist)
     inputs = [name for name, direction in netlist.ports.items() if direction == "input"]
     clear = "\n".join(f"    {name} = '0;" for name in inputs)
@@ -20,7 +20,7 @@ module mbist_bench;
 
 {instance}
 
-  always #0.556 core_clk = !core_clk;
+  always #{half_period} core_clk = !core_clk;
 
   initial begin
 {clear}
@@ -86,6 +86,7 @@ def main():
                         help="macro that gets the stuck bit, one run each; default every table bank")
     parser.add_argument("--tables", type=int, default=7, help="tables of two banks, for the default list")
     parser.add_argument("--limit", type=int, default=2600, help="cycles from reset to mbist_done")
+    parser.add_argument("--period-ns", type=float, default=1.111, help="core_clk's period")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at a time")
     parser.add_argument("--work", help="folder for the bench and logs")
     arguments = parser.parse_args()
@@ -103,7 +104,8 @@ def main():
     width = len(netlist.port_bits("mbist_fail"))
     if not width or "mbist_done" not in netlist.ports:
         return netsim.verdict(SCRIPT, False, "the netlist has no mbist_done or mbist_fail port")
-    (work / "mbist_bench.v").write_text(bench(netlist, arguments.limit))
+    half_period = netsim.half_period(arguments.period_ns)
+    (work / "mbist_bench.v").write_text(bench(netlist, arguments.limit, half_period))
 
     # one clean run, then one run for each macro with a stuck read bit, its bit and level varied
     binaries = {}

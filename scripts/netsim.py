@@ -623,8 +623,17 @@ def port_declarations(netlist):
     return "\n".join(lines), instance
 
 
-def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def half_period(period_ns):
+    # The benches step in picoseconds, so an odd period is rounded up and
+    # 1.111 ns runs as 1.112 ns.
+    period_ps = round(period_ns * 1000)
+    if period_ps < 2:
+        raise NetsimError(f"a core_clk period of {period_ns} ns is too short")
+    return f"{(period_ps + 1) // 2 / 1000:.3f}"
+
+
+def rtl_files(design_file="design.json"):
+    design = json.loads((ROOT / design_file).read_text())
     return [ROOT / path for path in design["files"]]
 
 

@@ -2,16 +2,17 @@
 # longest set_max_delay: core_rst_n to the first synchronizer stage
 max_delay_ns = 0.5
 
-# test controller, west edge
+# test controller, west edge, with the share of core_clk's cycle that the
+# lookup inputs and the prediction outputs have (0.5 and 0.556 ns at 900 MHz)
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func", "mbist", "capture"]
-input_ns = [0.0, 0.5]
+input_pct = [0.0, 45.0]
 
 [[timing.port]]
 name = ["scan_out*", "mbist_done", "mbist_fail*"]
 modes = ["func", "mbist", "capture"]
-output_ns = [0.0, 0.556]
+output_pct = [0.0, 50.0]
 
 # shift, against the tester's strobe
 [[timing.port]]
@@ -24,21 +25,22 @@ name = ["scan_out*", "pred*", "mbist_done", "mbist_fail*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# each configuration names the folder of its constraints under [vars]
 [[mode]]
 name = "func"
-sdc = ["constraints/mdp_func.sdc"]
+sdc = ["$constraints/mdp_func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/mdp_shift.sdc"]
+sdc = ["$constraints/mdp_shift.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mdp_mbist.sdc"]
+sdc = ["$constraints/mdp_mbist.sdc"]
 
 [[mode]]
 name = "capture"
-sdc = ["constraints/mdp_capture.sdc"]
+sdc = ["$constraints/mdp_capture.sdc"]
 
 [[macro]]
 name = "fakeram7_256x32"

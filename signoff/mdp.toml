@@ -2,6 +2,9 @@ include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+constraints = "constraints"
+
 [files]
 synth = "build/synth/mdp.v"
 odb = "build/finish/final.odb"

@@ -5,6 +5,7 @@ patience = 3
 # the proof before routing reads the placed patch (-D layout=patch/patched)
 [vars]
 layout = "finish/final"
+constraints = "constraints"
 
 [files]
 synth = "build/eco1/synth/mdp.v"

@@ -3,6 +3,8 @@
 # set_driving_cell skipped and the integrating level times its own drivers
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
-source [file dirname [info script]]/../mdp_shift.sdc
+# constraint_file comes from flow/checks.tcl and takes the folder that the
+# settings name, so a speed grade's model reads the grade's own file
+source [constraint_file shift]
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell

@@ -35,6 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+# a resized scan flop outside every chain
+set core [$block getCoreArea]
+set flop [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx2_ASAP7_75t_L] eco_scan_flop]
+$flop setLocation [$core xMin] [$core yMin]
+$flop setPlacementStatus PLACED
+
 # the die grown past the frozen outline, and a cell moved into the margin
 set die [$block getDieArea]
 set grown [odb::Rect]

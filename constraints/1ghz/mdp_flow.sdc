@@ -1,0 +1,4 @@
+# 1 GHz speed grade, mode flow: release 1.1's constraints of the mode at the
+# grade's period and port budgets
+source [file dirname [info script]]/grade.sdc
+source [file dirname [info script]]/../mdp_flow.sdc

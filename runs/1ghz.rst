@@ -1,0 +1,97 @@
+=======================================
+Release 1.2, the 1 GHz speed grade
+=======================================
+
+The grade is a new implementation of release 1.1's RTL with ``core_clk`` at
+1.000 ns, built by release 1.0's stages with the grade's design file
+(designs/mdp_1ghz.json), constraints (constraints/1ghz/) and settings
+(flow/1ghz/settings.tcl) in build/1ghz (``make 1ghz-finish``). Every run
+below used four threads, and eight for detailed routing.
+
+Synthesis
+=========
+
+The period reaches ``abc -D``, but the kit's speed script maps for the
+least delay and sets no target of its own, so synthesis at 1.000 ns wrote a
+netlist byte-equal to release 1.1's resynthesized RTL (build/eco1/synth)::
+
+    SLVT instances: 4438 of 28533 (15.6%)
+
+Synthesis therefore has no setting that the new period changes, and the
+first attempt went on with this netlist.
+
+Floorplan
+=========
+
+The floorplan places every pin shape of views/mdp.lef, release 1.1's
+committed abstract, and fixes it before placement, so the pin placement by
+edge does not run. Macros and the power grid come from the same query as
+release 1.0's, since the channel between a table's banks is held at 7.78 um
+by the west strip for any table of more than 70 um2::
+
+    floorplan: 1005 ports take their pins from views/mdp.lef
+    floorplan: west strip 8.67 um, channel 7.78 um, pair 24.50 um, row at y 25.92 um, largest table 75.2 um2
+
+``make 1ghz-floorplan-check`` lists the outline, rows, macros, pins and
+supply wiring of the grade's power-grid database and of release 1.1's
+final database (scripts/floorplan_fingerprint.tcl) and compares them. All
+52,731 items were equal. With one macro moved by four tracks
+(``make 1ghz-floorplan-check-bad``) the comparison fails on that macro.
+
+Placed timing by class
+======================
+
+Placed timing at SS in func, with OCV, uncertainty and ideal clocks, the
+worst path of each class (flow/path_classes.tcl, ``make 1ghz-classes``).
+A stage is a cell on the path, the launching register or macro included.
+
+.. list-table:: Placed, attempt 1
+   :header-rows: 1
+
+   * - Class
+     - Worst slack (ps)
+     - Stages
+     - Worst path
+     - Endpoints under 150 ps
+   * - stage-3 compare and select
+     - +55.1
+     - 15
+     - ``g_table[6].u_table.u_bank1.u_ram/rd_out[30]`` to ``pred0_record[162]``
+     - 67
+   * - checkpoint restore
+     - +92.8
+     - 11
+     - ``u_history.restore_valid`` to ``fold_tag[34]``
+     - 105
+   * - training write requests
+     - +97.8
+     - 15
+     - ``u_train.head[0]`` to ``g_table[3].u_table.write_valid[1]``
+     - 112
+   * - other registers
+     - +116.4
+     - 15
+     - ``u_train.config_addr[1]`` to ``u_train.violation_count[14]``
+     - 145
+   * - ports
+     - +149.3
+     - 4
+     - ``mbist_fail[12]`` register to its port; no lookup, history, training or prediction port under 150 ps
+     - 1
+   * - SRAM inputs
+     - none under 150 ps
+     -
+     -
+     - 0
+
+The stage-3 path runs from the macro's read data (239.8 ps, derated)
+through the tag compare and the longest-match select::
+
+       239.8  g_table[6].u_table.u_bank1.u_ram/rd_out[30] (fakeram7_256x32)
+       422.7  _43574_/Y (XNOR2x2_ASAP7_75t_R)
+       494.3  _43596_/Y (OA21x2_ASAP7_75t_SL)
+       621.2  place2630/Y (BUFx2_ASAP7_75t_L)
+       758.6  place2110/Y (BUFx2_ASAP7_75t_L)
+       883.9  pred0_record[162]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+
+Placed timing was inside 5% of the period, so the clock tree followed.
