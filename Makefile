@@ -116,11 +116,14 @@ $(BUILD)/route/route.odb: $(BUILD)/route/inputs.sha
 # last hold misses on the routed database, by threshold swaps that keep the wiring
 eco: $(BUILD)/eco/eco.odb
 
+# a grade may name a script of its own for the hold misses that are left
+ECO_HOLD ?=
+
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/route.odb FORCE
-	$(call stamp,$< $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_apply.tcl)
+	$(call stamp,$< $(FLOW_COMMON) $(SDC) flow/eco.tcl flow/eco_apply.tcl $(ECO_HOLD))
 
 $(BUILD)/eco/eco.odb: $(BUILD)/eco/inputs.sha
-	$(call run_stage,eco,BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
+	$(call run_stage,eco,BUILD_DIR=$(BUILD) THREADS=$(ROUTE_THREADS) ECO_HOLD=$(ECO_HOLD) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl)
 	$(call run_stage,eco_apply,$(OPENROAD) flow/eco_apply.tcl)
 
 # fill, final database, DEF, netlist and parasitics
@@ -273,9 +276,10 @@ ci: function function-eco1 function-1ghz flow-ci
 # small layout picture for the README: the routed GDS, with M3, M4 and the
 # cell outlines shown
 PICTURE_GDS ?= $(BUILD)/finish/final.gds
+PICTURE ?= runs/layout.png
 
 picture: $(PICTURE_GDS)
-	klayout -zz -r scripts/layout_picture.py -rd layout=$(PICTURE_GDS) -rd out=runs/layout.png -rd layers="30 40 235"
+	klayout -zz -r scripts/layout_picture.py -rd layout=$(PICTURE_GDS) -rd out=$(PICTURE) -rd layers="30 40 235"
 
 include flow/views.mk
 include flow/docs.mk

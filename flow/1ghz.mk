@@ -11,7 +11,7 @@ GRADE_SDC_FILES = constraints/1ghz/grade.sdc constraints/1ghz/mdp_func.sdc const
 GRADE_SETTINGS_FILES = flow/1ghz/settings.tcl
 # the pins of release 1.1's committed abstract
 GRADE_PINS = views/mdp.lef
-GRADE_ENV = GRADE_SETTINGS=flow/1ghz/settings.tcl GRADE_FILES="$(GRADE_SETTINGS_FILES) $(GRADE_PINS)" \
+GRADE_ENV = GRADE_SETTINGS=flow/1ghz/settings.tcl GRADE_FILES="$(GRADE_SETTINGS_FILES) $(GRADE_PINS)" ECO_HOLD=flow/1ghz/eco_hold.tcl \
   SDC="$(SDC) $(GRADE_SDC_FILES)" SIGNOFF_CONFIG=$(GRADE_CONFIG)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) DESIGN=designs/mdp_1ghz.json $(GRADE_ENV)
 GRADE_OPENROAD = BUILD_DIR=$(GRADE) THREADS=$(THREADS) GRADE_SETTINGS=flow/1ghz/settings.tcl openroad -exit -no_init -threads $(THREADS)

@@ -88,6 +88,11 @@ for {set round 1} {$round <= 4} {incr round} {
   if {!$changed} break
 }
 puts "eco: $swapped flops swapped to a slower flavour"
+
+# a grade's own step for the hold misses that are left, named by ECO_HOLD
+if {[info exists ::env(ECO_HOLD)] && $::env(ECO_HOLD) ne ""} {
+  source $::env(ECO_HOLD)
+}
 report_worst_slack -max
 report_worst_slack -min
 

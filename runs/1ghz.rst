@@ -95,3 +95,87 @@ through the tag compare and the longest-match select::
        883.9  pred0_record[162]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
 
 Placed timing was inside 5% of the period, so the clock tree followed.
+
+Clock tree, global and detailed route
+=====================================
+
+Release 1.0's tree, hold and repair steps ran unchanged at the grade's
+constraints. Before repair the tree left 901 endpoints under zero at SS;
+``repair_timing`` resized 96 cells (40 of them to a faster flavour) and
+added four buffers, which left +0.7 ps on placement parasitics. The worst
+path then ended at a training-queue clock gate, whose clock arrives 156 ps
+ahead of the launching register's::
+
+    u_train.config_addr[1]$_DFF_P_/CLK   445.1  (propagated)
+    u_train.g_entry[6].u_gate/ENA        1219.3 (ICGx4_ASAP7_75t_L)
+    u_train.g_entry[6].u_gate/CLK        1288.8 (propagated)
+    slack (MET)                             0.7
+
+Global routing had no overflow. Its parasitics took 37 ps from the tree's
+estimate (-36.4 ps before repair), and repair at global route brought setup
+back to +4.5 ps with hold at +2.0 ps, so detailed routing started. It ended
+after 41 min at eight threads with no violation.
+
+The ECO stage (flow/eco.tcl, unchanged) read extracted parasitics at -7.0 ps
+of setup, moved the 442 logic cells of the 200 worst paths under 65 ps to
+their SLVT twins and slowed 20 launching flops for hold::
+
+    worst slack max -6.99
+    eco: 442 cells on paths under 65.0 ps of setup swapped to SLVT
+    worst slack max 66.02
+    eco: 20 flops swapped to a slower flavour
+    worst slack min -0.03
+
+.. list-table:: Attempt 1 by stage, func at SS
+   :header-rows: 1
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Note
+   * - placed, ideal clocks
+     - +55.1
+     - +3.1
+     - no overflow check yet
+   * - tree, after repair
+     - +0.7
+     - +2.0
+     - 2,276 hold buffers
+   * - global route, before and after repair
+     - -36.4, +4.5
+     - -2.1, +2.0
+     - no overflow, 325,944 um
+   * - detailed route, extracted
+     - -7.0
+     - -3.0
+     - 0 violations, 265,527 um
+   * - ECO swaps
+     - +66.0
+     - -0.03
+     - 442 cells to SLVT, 20 flops slower
+
+Utilization with scan was 56.0% at the floorplan (release 1.1: 55.9%) and
+59.7% of the core after routing (release 1.1: 59.2%, scripts/check_floorplan.tcl).
+The SLVT share is 10.6% of 33,054 instances (scripts/vt_share.py; release
+1.1: 12.2%).
+
+First sign-off
+==============
+
+``signoff run signoff/mdp_1ghz.toml`` on that layout failed slack on one
+hold endpoint, besides the views that had not been built yet::
+
+    FAIL  slack        71 of 72 items passed
+        fail hold/shift/FF: -0.00059 ns (at least 0), scan_in[1] to u_train.g_entry[1].entry[37]$_DFF_P_/SI
+
+The path starts at the port, so the ECO stage, which slows launching
+flops, had nothing to swap. Its two hold buffers from the tree stage had
+lost 2.6 ps to the routed wire. The grade's ECO stage now sources
+flow/1ghz/eco_hold.tcl (``ECO_HOLD``), which gives the first cell after
+such a port its slower twin, with the same footprint and pins::
+
+    eco: input3909 BUFx2_ASAP7_75t_L -> BUFx2_ASAP7_75t_R, after port scan_in[1]
+    worst slack min 2.15
+
+Release 1.0 reads no such script, and its ECO stage rebuilt eco.odb byte
+for byte after the change.

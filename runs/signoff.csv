@@ -17,6 +17,24 @@ mdp,setup_slack_ns,0.077461
 mdp,synth_cells,28124
 mdp,timed_endpoints,49036
 mdp,wire_length_um,247416
+mdp_1ghz,bench_cycles,4000
+mdp_1ghz,bench_lookup_latency,4
+mdp_1ghz,bench_lookup_rate,2
+mdp_1ghz,bench_mbist_cycles,2561
+mdp_1ghz,bench_training_dropped,0
+mdp_1ghz,cell_area_um2,4738.63
+mdp_1ghz,core_area_um2,16342.7
+mdp_1ghz,die_area_um2,17531.5
+mdp_1ghz,excepted_endpoints,8
+mdp_1ghz,exceptions,16
+mdp_1ghz,hold_slack_ns,0.001586
+mdp_1ghz,max_delays_ns,0.5
+mdp_1ghz,period_ns,1
+mdp_1ghz,power_mw,57.765
+mdp_1ghz,setup_slack_ns,0.066017
+mdp_1ghz,synth_cells,28519
+mdp_1ghz,timed_endpoints,49092
+mdp_1ghz,wire_length_um,265527
 mdp_eco1,bench_cycles,4000
 mdp_eco1,bench_lookup_latency,4
 mdp_eco1,bench_lookup_rate,2
