@@ -370,8 +370,9 @@ Release 1.2, the 1 GHz speed grade
 The plan of the 1 GHz grade was reviewed against the requirements, the
 limits of both grades and the parts of the flow that it reuses, by working
 the first builds of the grade through them. The grade's limits are no
-looser than those of the 900 MHz grade. None of the runs that cover G1 to
-G3 has been made yet, so every row is open.
+looser than those of the 900 MHz grade. G1 and G2 are shown closed on the
+working build (runs/1ghz.rst), and each row is also to be shown by the
+release run of release 1.2, which has not been made.
 
 .. list-table:: Findings on the 1 GHz grade
    :header-rows: 1
@@ -394,9 +395,10 @@ G3 has been made yet, so every row is open.
        by edge does not run for the grade. The [frozen] table of
        signoff/mdp_1ghz.toml starts from the final database of release 1.1
        and keeps ports, pins, pin order and outline.
-     - frozen check of signoff/mdp_1ghz.toml, which must pass on the grade
-       and fail once on a layout with one pin moved (open: to be shown by
-       the release run and that failing run)
+     - frozen check of signoff/mdp_1ghz.toml: passes in SIGNOFF PASS of
+       the grade (commit 5ffd09e), and fails on the grade's layout with
+       ``lkp0_valid`` moved (``make 1ghz-frozen-bad``); make
+       1ghz-floorplan-check finds the floorplan equal to release 1.1's
    * - G2
      - The shared scripts carried the period of release 1.0. Synthesis and
        the core clock constraints set 1,111 ps and the budgets of 500, 611
@@ -410,8 +412,9 @@ G3 has been made yet, so every row is open.
        (flow/settings.tcl, constraints/mdp_core_clk.sdc). The grade's
        values are in constraints/1ghz/ and flow/1ghz/, and the stamps name
        their constraint files one by one (SDC list of the Makefile).
-     - release run, which must rebuild releases 1.0 and 1.1 byte for byte
-       (open: to be shown by the release run)
+     - ``make finish eco1-finish`` in a copy of commit dc2299c rebuilt
+       every database of release 1.0 and release 1.1's final database byte
+       for byte; the release run must show it again (open)
    * - G3
      - A Liberty model of the grade named views/mdp_1ghz_func_ss.lib would
        match the [[rebuilt]] pattern views/mdp_*.lib of release 1.1, which
@@ -421,5 +424,6 @@ G3 has been made yet, so every row is open.
      - The grade's views are in views/1ghz/ under the file names of
        release 1.1, and the grade's configuration has its own [[rebuilt]]
        entries, which the patterns of release 1.1 do not match.
-     - rebuilt checks of both configurations (open: to be shown by the
-       release run)
+     - rebuilt check of the grade, passed in SIGNOFF PASS of the grade
+       (commit 5ffd09e); the rebuilt check of release 1.1 with views/1ghz/
+       present is to be shown by the release run (open)

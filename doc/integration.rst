@@ -802,10 +802,29 @@ driven by a ``BUFx2`` cell and loaded with 4 fF.
      - test controller
      - outputs are taken 500 ps after the clock edge
 
-The hand-off views of the grade will be in views/1ghz/, written by ``make
-views`` from its own final database under the file names and the cell name
-(``mdp``) of release 1.1. The figures in these notes that name a run are
-those of release 1.1 and do not apply to the grade.
+The hand-off views of the grade are in views/1ghz/, written by ``make
+1ghz-views`` from its own final database under the file names and the cell
+name (``mdp``) of release 1.1. Its abstract has release 1.1's outline, pin
+shapes and obstructions, and differs only in the antenna gate area of two
+test inputs, which its own synthesis buffers with smaller cells:
+``mbist_en`` 0.002160 um2 and ``test_mode`` 0.003240 um2. The figures
+below come from the working build of commit 5ffd09e (runs/1ghz.rst); the
+other figures in these notes that name a run are those of release 1.1 and
+do not apply to the grade.
+
+.. list-table:: Clock of the 1 GHz grade at SS (sign-off, commit 5ffd09e)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - latest clock arrival at a register
+     - 403 ps
+   * - skew between registers
+     - 56 ps
+   * - spread of the port registers' arrivals
+     - 33 ps
+   * - worst hold slack at the block's own registers
+     - +1.6 ps (shift, FF)
 
 Not established
 ===============

@@ -179,3 +179,111 @@ such a port its slower twin, with the same footprint and pins::
 
 Release 1.0 reads no such script, and its ECO stage rebuilt eco.odb byte
 for byte after the change.
+
+Sign-off
+========
+
+With the views of ``make 1ghz-views`` committed in views/1ghz/, the run
+with ``--record`` on the working build of commit 5ffd09e ended::
+
+    SIGNOFF PASS mdp_1ghz: 30 passed; not applicable: antenna, levels, faults, record
+
+.. list-table:: Sign-off figures, release 1.1 against the grade
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (1.111 ns)
+     - Grade (1.000 ns)
+   * - setup at SS, func and capture / mbist / shift
+     - +76.9 / +76.9 / +441 ps
+     - +66.0 / +70.8 / +448 ps
+   * - hold, worst corner
+     - +2.8 ps (FF)
+     - +1.6 ps (FF, shift); +3.0 ps in func
+   * - clock latency / skew / port skew
+     - 407 / 52 / 31 ps
+     - 403 / 56 / 33 ps
+   * - cell area
+     - 4,658.7 um2
+     - 4,738.6 um2
+   * - signal wire
+     - 252,799 um
+     - 265,527 um
+   * - power (sign-off workload)
+     - 52.02 mW
+     - 57.77 mW
+   * - IR drop, sign-off
+     - 0.93%
+     - 1.00%
+   * - router and drc markers
+     - 0
+     - 0
+
+The project's own scripts on the grade's layout, from the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - scripts/scan_shift_sim.py
+     - PASS, 8 chains of 731 and 732 flops, 52 s
+   * - scripts/mbist_sim.py --period-ns 1.0
+     - PASS, done in 2,561 cycles, a stuck bit in each of the 14 macros raised its own fail bit
+   * - scripts/fourstate_sim.py --period-ns 1.0 --design designs/mdp_1ghz.json
+     - PASS, no control output unknown after reset in RTL or netlist
+   * - scripts/vt_share.py
+     - PASS, SLVT 3,517 of 33,054 instances (10.6%)
+   * - scripts/check_floorplan.tcl
+     - clean, 5,849 scan flops found by their scan pins (3 SDFHx2, 1 SLVT)
+   * - make ir, 2.0 mW for an SRAM accessed every cycle
+     - PASS, VDD 1.03% and VSS 0.97% at 1.25 times peak; 1.16% with the Liberty's SRAM power
+   * - make clock-reports
+     - worst clock-pin slew 53.5 ps at SS, at ``g_table[6].u_table.u_bank1.u_ram/clk``, none over 60 ps
+   * - make 1ghz-check-views
+     - every plain SDC times the block as sign-off does; the abstract matches the database
+
+Failing cases
+=============
+
+``make 1ghz-frozen-bad`` moves ``lkp0_valid`` by four tracks in a copy of
+the grade's final database, and the frozen check of the grade's
+configuration fails on it::
+
+    FAIL  frozen       2 of 4 items passed, 45 s
+        fail pins: 1 changes: lkp0_valid (was M5 107.184 94.956 107.208 95.04, is M5 107.76 94.956 107.784 95.04)
+        fail pin_order: 3 changes: lkp0_valid (was top edge after pred1_record[43], is top edge after pred1_record[50]), ...
+
+``make 1ghz-floorplan-check-bad`` moves one macro the same way::
+
+    < macro g_table\[3\].u_table.u_bank1.u_ram 100456 25920 R0 FIRM
+    > macro g_table\[3\].u_table.u_bank1.u_ram 101032 25920 R0 FIRM
+
+Releases 1.0 and 1.1
+====================
+
+A copy of the tree of commit dc2299c, with an empty build folder and an
+empty HOME, ran ``make finish eco1-finish THREADS=4 ROUTE_THREADS=8
+ECO1_ROUTE_THREADS=12`` in 78 min. Every stage database of release 1.0,
+and release 1.1's routed and final databases, were byte-equal to the
+released ones. After the ECO hook of commit 5ffd09e the same copy reran
+release 1.0's ECO stage, which wrote eco.odb byte for byte again.
+
+Attempts
+========
+
+The grade closed in its first attempt, with release 1.0's stages and
+settings at the new period and one hold fix after routing. No setting of
+synthesis or placement, threshold mix beyond the ECO stage's swaps, clock
+latency change or RTL change was needed, so none was made.
+
+Not done
+========
+
+- The release run (``make signoff`` of all three configurations in a fresh
+  clone) has not been made for release 1.2, so the figures above are from
+  the working build.
+- The grade's hold margin is +1.6 ps in shift at FF, against +2.8 ps in
+  release 1.1. No timing of the grade inside the core was run.
+- The placed class report uses placement parasitics and ideal clocks; the
+  classes were not reported again after the tree.

@@ -254,6 +254,51 @@ runs that decided something follow the table.
      - 0
      - 4,659
      - 194 added, 1 removed, 877 nets routed again, 32,054 placed
+   * - 1 GHz grade, attempt 1, working build, commit dc2299c (placed)
+     - placement, ideal clocks
+     - +55.1 / +55.1
+     - 0
+     - +3.1
+     - n/a
+     - n/a
+     - n/a
+     - 5,849 scan flops
+   * - 1 GHz grade, attempt 1, commit dc2299c (global route)
+     - global route after repair
+     - +4.5
+     - 0
+     - +2.0
+     - 0
+     - n/a
+     - n/a
+     - 325,944 um routed globally
+   * - 1 GHz grade, attempt 1, commit dc2299c (routed), first sign-off
+     - SIGNOFF FAIL mdp_1ghz: slack (hold -0.6 ps in shift at FF from scan_in[1]) and rebuilt (no views yet)
+     - +66.0 / +70.8
+     - 0
+     - -0.6
+     - n/a
+     - 0
+     - 4,738.6
+     - 442 cells to SLVT in the ECO stage
+   * - 1 GHz grade, port hold fix, commit 5ffd09e (routed)
+     - SIGNOFF PASS mdp_1ghz, 30 passed; every own script passes
+     - +66.0 / +70.8
+     - 0
+     - +1.6
+     - n/a
+     - 0
+     - 4,738.6
+     - 33,054 placed
+   * - copy of commit dc2299c, make finish eco1-finish, empty build folder and HOME
+     - release 1.0 and 1.1 final databases
+     - +77.5 / +76.9 (as released)
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - every database byte-equal to the released ones, 78 min
 
 Records
 =======
@@ -273,3 +318,4 @@ Records
    release
    integration
    eco1
+   1ghz

@@ -1,16 +1,79 @@
 # Lawsonite MDP
 
 The store-distance memory dependence predictor of one core of a 64-core
-server processor, in ASAP7 at 900 MHz. For each of up to two loads per cycle
-it predicts how far back in the 128-entry store queue the producing store
+server processor, in ASAP7. For each of up to two loads per cycle it
+predicts how far back in the 128-entry store queue the producing store
 lies, from an untagged base table and six tagged tables indexed by folded
 branch history, and it learns from ordering violations and commit
 confirmations. Fourteen 256x32 macros hold the tables. The block has its own
 power grid to M9, eight scan chains, clock gating and a March C- memory test.
+It comes in two speed grades with one function, outline and set of pins:
+900 MHz (releases 1.0 and 1.1) and 1 GHz (release 1.2).
 
-![Release 1.0 layout, M3 and M4](runs/layout.png)
+![Release 1.2 layout, M3 and M4](runs/layout_1ghz.png)
 
-![Release 1.1 layout, M3 and M4](runs/layout_eco1.png)
+## Targets and results
+
+Figures of releases 1.0 and 1.1 come from the release run of release 1.1:
+`make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record` in a clean clone of commit e9e2867 with an empty
+build folder and an empty HOME (runs/eco1.rst, section Release run).
+Figures of release 1.2 come from the working build of commit 5ffd09e
+(runs/1ghz.rst); its release run has not been made yet.
+
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
+|---|---|---|---|---|---|
+| core_clk | 1.111 ns (1.0, 1.1), 1.000 ns (1.2) | 1.111 ns | 1.111 ns | 1.000 ns | sign-off |
+| setup at SS, 0.63 V, 100 C | slack >= 0 | +77.5 ps in func, mbist and capture; +441 ps in shift | +76.9 ps; +441 ps in shift | +66.0 ps in func and capture, +70.8 ps in mbist, +448 ps in shift | sign-off |
+| hold at SS, TT and FF | slack >= 0 | +3.0 ps (FF) | +2.8 ps (FF) | +1.6 ps (FF, shift); +3.0 ps in func | sign-off |
+| uncertainty, OCV, port budgets | 33/8 ps, 5%; lkp and hist 45%, trn 55%, pred 50% of the cycle | 500/611/556 ps, sdc check passes | as 1.0 | 450/550/500 ps, sdc check passes | sign-off |
+| lookups accepted | 2 per cycle | 2.0 | 2.0 | 2.0 | bench `test=workload` |
+| prediction latency | at most 6 cycles | 4 | 4 | 4 | bench `test=workload` |
+| TABLE_OFF (from 1.1) | interface description, Table disable | n/a | every bench run passes on the patched RTL and the ECO's netlist | release 1.1's bench unchanged passes on the grade's RTL and netlist | bench, gatesim |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | 6 of 6 on the placed patch and the routed ECO | 6 of 6 | sign-off |
+| ECO goals (1.1) | setup within 10 ps of 1.0; at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | n/a | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open) | n/a | `signoff run signoff/mdp_eco1.toml` |
+| pins and outline (1.2) | release 1.1's ports, pin shapes, pin order and outline | n/a | n/a | frozen check passes; floorplan, macros and grid equal to 1.1's (52,731 items) | sign-off, `make 1ghz-floorplan-check` |
+| scan | eight chains within one flop | 730 or 731 flops | 731 or 732 | 731 or 732 | scripts/scan_shift_sim.py |
+| SLVT share | at most 25% of instances | 12.1% of 31,861 | 12.2% of 32,054 | 10.6% of 33,054 | scripts/vt_share.py |
+| outline | die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2 | the same | the same | sign-off goal, scripts/check_floorplan.tcl |
+| utilization of the core | about 56% at the floorplan | 55.9% at the floorplan, 59.1% routed | 59.2% routed | 56.0% at the floorplan, 59.7% routed | floorplan stage, scripts/check_floorplan.tcl |
+| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | the same | the same | sign-off routing |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD, 0.90% VSS; sign-off 0.93% | the same | own map 1.03% VDD, 0.97% VSS at 2.0 mW an SRAM; sign-off 1.00% | flow/ir_map.py, sign-off ir |
+| clock-pin slew | at most 60 ps | 35.1 ps at SS | 53.1 ps at SS | 53.5 ps at SS | `make clock-reports` |
+| DRC and LVS | no error beyond a stock block's | clean, router markers 0 | clean | clean | sign-off |
+| MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own | the same | the same at 1 GHz | scripts/mbist_sim.py |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | the same | the same | sign-off |
+| coverage | 90% lines and branches | 100% and 100% | the same | the same | sign-off |
+| cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | sign-off |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, wire goal | SIGNOFF PASS, 30 passed (working build) | sign-off |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | `make views`, `make 1ghz-views` |
+
+## Release 1.2
+
+Release 1.2 is a speed grade of release 1.1 at 1 GHz for the faster bin of
+the core (doc/spec.rst, section Speed grade of 1 GHz). Its function is
+release 1.1's, the same at the ports cycle for cycle, and release 1.1's
+testbench checks it unchanged. It is a new implementation of release 1.1's
+RTL, built in build/1ghz by release 1.0's stages with the grade's design
+file (designs/mdp_1ghz.json), constraints (constraints/1ghz/) and settings
+(flow/1ghz/settings.tcl). The floorplan takes every pin shape from release
+1.1's abstract and fixes it before placement; macros and grid come from the
+same query as release 1.0's, and `make 1ghz-floorplan-check` compares them
+with release 1.1's final database. The period, port budgets, SRAM power of
+the IR map and the grade's settings are variables whose defaults are
+release 1.0's values, and the stamps of releases 1.0 and 1.1 name their
+constraint files one by one, so that `make` still rebuilds both releases
+byte for byte (shown in a copy of commit dc2299c, runs/1ghz.rst).
+
+The grade closed in its first attempt. After the ECO stage's SLVT swaps on
+the routed database, setup at SS was +66.0 ps, and one hold path from
+`scan_in[1]` was mended by flow/1ghz/eco_hold.tcl, which gives the first
+cell after such a port its slower twin. `signoff run signoff/mdp_1ghz.toml`
+on the working build of commit 5ffd09e ended SIGNOFF PASS with 30 checks
+passed, and every own script passed on the grade's layout. Release 1.2 is
+not yet released: the release run, one `make signoff` of all three
+configurations in a fresh clone, followed by `signoff run
+signoff/mdp_1ghz.toml --release`, is still to be made.
 
 ## Release 1.1
 
@@ -48,38 +111,6 @@ What has landed:
 - the views of the ECO's final database in views/, and integration notes
   that describe them.
 
-## Targets and results
-
-Figures come from the release run of release 1.1: `make signoff
-THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` in a
-clean clone of commit e9e2867 with an empty build folder and an empty HOME,
-which rebuilt release 1.0 and then the ECO, and ran both configurations'
-sign-off and the project's own scripts on both layouts (runs/eco1.rst,
-section Release run).
-
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| core_clk setup at SS, 0.63 V, 100 C | 1.111 ns, slack >= 0 | 1.0: +77.5 ps in func, mbist and capture, +441 ps in shift; 1.1: +76.9 ps, +441 ps in shift | both sign-offs |
-| ECO goals | setup within 10 ps of 1.0 (+67.5 ps); at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open in signoff/pending) | `signoff run signoff/mdp_eco1.toml` |
-| hold at SS, TT and FF | slack >= 0 | 1.0: +3.0 ps at FF; 1.1: +2.8 ps at FF (func and shift) | both sign-offs |
-| uncertainty, OCV, port budgets | 33/8 ps, 5%, 500/611/556 ps | as specified in all four modes; sdc check passes | both sign-offs |
-| lookups accepted | 2 per cycle | 2.0 in both releases | bench `test=workload` |
-| prediction latency | at most 6 cycles | 4 in both releases | bench `test=workload` |
-| TABLE_OFF (release 1.1) | interface description, Table disable | `test=tableoff` and every other run pass on the patched RTL and on the ECO's netlist | bench, gatesim |
-| ECO equivalence | netlist equal to the resynthesized patched RTL | equiv and rtl 6 of 6 on the placed patch before routing and on the routed ECO | `make eco1-proof`, `signoff run signoff/mdp_eco1.toml` |
-| ECO size | plan: about 100 cells | 194 added (7 flops, 167 patch gates, 20 repair buffers), 1 removed, 36 resized in place, 0 moved | the same run |
-| scan (release 1.1) | one new flop on each of seven chains | chains of 731 or 732 flops, every chain shifts through | scripts/scan_shift_sim.py |
-| SLVT share | at most 25% of instances | 1.0: 12.1% of 31,861; 1.1: 12.2% of 32,054 | scripts/vt_share.py |
-| outline | frozen die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2, in both releases | sign-off goal, scripts/check_floorplan.tcl |
-| routing layers | signals M1 to M7 | M2 to M7 used, none on M8 or M9, in both | sign-off routing |
-| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD and 0.90% VSS in both; sign-off 0.93% on VDD in both | flow/ir_map.py, sign-off ir |
-| clock | clock-pin slew at most 60 ps | 1.0: 35.1 ps at SS; 1.1: 53.1 ps at SS, at the clock pin of a TABLE_OFF flop | `make clock-reports` |
-| DRC and LVS | no error beyond a stock block's | clean in both releases (router markers 0) | both sign-offs |
-| MBIST | all macros | 2,561 cycles in both, a stuck bit in each macro flags its own | scripts/mbist_sim.py |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 in both | both sign-offs |
-| coverage | 90% lines and branches | 100% and 100% in both | both sign-offs |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | views of the ECO's final database with antenna figures; plain SDC for every mode and corner | `make views` |
-
 ## Release 1.0
 
 Release 1.0 stays as it was signed off, and `make` still rebuilds its
@@ -96,6 +127,13 @@ as it was signed off, views and records included. The outline is a die of 184.46
 
 ## Open items
 
+- Release 1.2 has no release run yet: `make signoff` of all three
+  configurations in a fresh clone, which must rebuild releases 1.0 and 1.1
+  byte for byte and end mdp PASS, mdp_eco1 OPEN on its wire goal and
+  mdp_1ghz PASS, then `signoff run signoff/mdp_1ghz.toml --release`. Its
+  figures above come from the working build of commit 5ffd09e.
+- The grade's hold slack is +1.6 ps in shift at FF, the least of the three
+  releases, and no timing of the grade inside the core was run.
 - Release 1.1 misses its signal wire goal: 2.528e5 um against at most
   252,365 um (release 1.0 plus 2%). The patch's own nets are 5,356 um longer
   than the nets that they replace, which alone exceeds the 2%, so no route of
@@ -112,11 +150,6 @@ as it was signed off, views and records included. The outline is a die of 184.46
   gate, which the stage mends by routing that pin's net again
   (flow/eco1_access_pins.txt). The cause in the router is read from its
   source and not traced further.
-- scripts/check_floorplan.tcl counts scan flops by the x1 scan master, so
-  on the release 1.1 layout it reports 5,842 scan flops and does not check
-  the seven TABLE_OFF flops, which the patch's repair sized to SDFHx2 and
-  SDFHx3, for a chain. Its chain walk does pass through them (chains of 731
-  and 732), and scripts/scan_shift_sim.py shifts through every chain.
 - The three restated outcomes of TABLE_OFF (doc/interface.rst, section
   Table disable) follow from the mask positions. With T0 off, a violation
   without a provider is trained as a T0 update, so T0 is turned on again only
@@ -149,16 +182,18 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-configurations (signoff/mdp.toml for release 1.0 and signoff/mdp_eco1.toml
-for the ECO's patched sources), the flow through placement (which stops on
+900 MHz configurations (signoff/mdp.toml for release 1.0 and
+signoff/mdp_eco1.toml for the ECO's patched sources), `--only lock,design`
+on the grade's (signoff/mdp_1ghz.toml), the flow through placement (which stops on
 an unconstrained endpoint, a constraint that matches nothing, an illegal
 macro or an open supply pin), the floorplan check and its planted faults,
 and `signoff run --early` on the placed database.
 
 `make signoff` rebuilds release 1.0 to the GDS, then the ECO of release
-1.1 on its database, builds and checks the views of the ECO's layout, and
-runs the whole sign-off of both configurations with the project's own
-scripts on both final netlists and layouts. The stages of release 1.0 are
+1.1 on its database, then the 1 GHz grade, builds and checks the views of
+the ECO's and the grade's layouts, runs the grade's failing cases, and runs
+the whole sign-off of the three configurations with the project's own
+scripts on the three final netlists and layouts. The stages of release 1.0 are
 `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` and
 `finish`; those of the ECO are `eco1-src` (the patches of eco/ applied to a
 copy), `eco1-synth`, `eco1-patch` (the directed patch), `eco1-proof` (equiv and rtl on the placed patch), `eco1` (the route of what changed), `eco1-timing` (threshold
@@ -167,7 +202,13 @@ swaps on the extracted routed ECO) and `eco1-finish`, with
 cell lists. Other targets are `gds`, `clock-reports` and `ir` (with
 `LAYOUT=build/eco1/finish` for the ECO), `views` (with `VIEW_SRC`),
 `check-views`, `check-views-bad`, `integration` and `integration-bad`,
-`pin-table` and `picture`. Every stage saves a database under `build/` and
+`pin-table` and `picture` (with `PICTURE_GDS` and `PICTURE`). The grade's
+stages are `make 1ghz-synth`, `1ghz-floorplan`, `1ghz-pdn`, `1ghz-place`,
+`1ghz-cts`, `1ghz-grt`, `1ghz-route`, `1ghz-eco` and `1ghz-finish`, which
+run release 1.0's stages in build/1ghz with the grade's files, with
+`1ghz-floorplan-check`, `1ghz-classes` (placed timing by class),
+`1ghz-views`, `1ghz-check-views` and the failing cases
+`1ghz-floorplan-check-bad` and `1ghz-frozen-bad`. Every stage saves a database under `build/` and
 reruns only when the content of its inputs changes. `THREADS` (default 4)
 `ROUTE_THREADS` (default 8) and `ECO1_ROUTE_THREADS` (default 12, the
 ECO's detailed route) pin the thread counts.
@@ -186,14 +227,14 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The flow uses the platf
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | cycle-accurate reference model |
 | tb/ | self-checking testbench and the plain-write macro model |
-| constraints/ | SDC by mode |
+| constraints/ | SDC by mode; constraints/1ghz/ for the 1 GHz grade |
 | flow/ | Tcl flow for Yosys and OpenROAD, one file per stage |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | hand-off abstract and timing models, generated by `make views` |
+| views/ | hand-off abstract and timing models, generated by `make views`; views/1ghz/ for the grade |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that the project's checks must reject |
 | eco/ | the RTL, model and testbench changes of release 1.1, as patches |
-| designs/ | design description of the ECO's patched sources |
+| designs/ | design descriptions of the ECO's patched sources and of the 1 GHz grade |
 | integration/ | the integration trial, a wrapper level that reads only the views |
