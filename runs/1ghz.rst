@@ -83,16 +83,96 @@ A stage is a cell on the path, the launching register or macro included.
      -
      -
      - 0
+   * - clock-gate enables
+     - none under 150 ps
+     -
+     -
+     - 0
+
+The worst path of each class, with the arrival at each stage's output in ps
+(build/1ghz/place/placed_classes_func.txt, cut to the stage outputs)::
+
+    class port: slack 149.3 ps, 4 stages
+          137.9  mbist_fail[12]$_SDFFE_PP0P_/QN (SDFHx2_ASAP7_75t_R)
+          207.7  place3274/Y (BUFx3_ASAP7_75t_L)
+          280.6  _28823_/Y (INVx1_ASAP7_75t_R)
+          317.7  output4352/Y (BUFx2_ASAP7_75t_L)
+          317.7  mbist_fail[12] (port)
+
+    class write: slack 97.8 ps, 15 stages
+          105.9  u_train.head[0]$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+          196.3  place3428/Y (BUFx3_ASAP7_75t_L)
+          257.4  _30601_/Y (NOR2x1_ASAP7_75t_R)
+          307.7  _30614_/Y (AND3x1_ASAP7_75t_R)
+          344.0  _30615_/Y (AO211x2_ASAP7_75t_SL)
+          402.8  _32313_/Y (AOI211x1_ASAP7_75t_SL)
+          457.1  place2781/Y (BUFx2_ASAP7_75t_L)
+          490.2  _42487_/Y (OA211x2_ASAP7_75t_SL)
+          521.0  _42488_/Y (AOI22x1_ASAP7_75t_R)
+          561.8  _42489_/Y (AO21x1_ASAP7_75t_R)
+          602.2  _42507_/Y (AND4x2_ASAP7_75t_SL)
+          620.9  _42569_/Y (NAND3x1_ASAP7_75t_SL)
+          668.7  place2015/Y (BUFx3_ASAP7_75t_L)
+          765.9  _28052_/Y (OAI22x1_ASAP7_75t_R)
+          839.7  _28053_/Y (AND2x2_ASAP7_75t_R)
+          839.8  g_table[3].u_table.write_valid[1]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+    class select: slack 55.1 ps, 15 stages
+          239.8  g_table[6].u_table.u_bank1.u_ram/rd_out[30] (fakeram7_256x32)
+          259.0  _39973_/Y (NOR2x1_ASAP7_75t_R)
+          337.7  _39974_/Y (AO21x1_ASAP7_75t_R)
+          422.7  _43574_/Y (XNOR2x2_ASAP7_75t_R)
+          439.9  _43577_/Y (AND4x1_ASAP7_75t_SL)
+          457.1  _43578_/Y (AND3x1_ASAP7_75t_SL)
+          494.3  _43596_/Y (OA21x2_ASAP7_75t_SL)
+          538.7  place2632/Y (BUFx6f_ASAP7_75t_L)
+          621.2  place2630/Y (BUFx2_ASAP7_75t_L)
+          660.5  _43790_/Y (OR3x1_ASAP7_75t_SL)
+          696.6  _43791_/Y (NOR2x1_ASAP7_75t_SL)
+          758.6  place2110/Y (BUFx2_ASAP7_75t_L)
+          827.1  _47374_/Y (AO221x1_ASAP7_75t_R)
+          859.9  _47375_/Y (OR3x1_ASAP7_75t_SL)
+          883.9  _47376_/Y (AND2x2_ASAP7_75t_SL)
+          883.9  pred0_record[162]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+
+    class restore: slack 92.8 ps, 11 stages
+           89.2  u_history.restore_valid$_SDFF_PP0_/QN (SDFHx1_ASAP7_75t_L)
+          200.6  _39297_/Y (INVx1_ASAP7_75t_R)
+          300.4  _41457_/Y (AOI21x1_ASAP7_75t_R)
+          400.0  _41471_/Y (OA211x2_ASAP7_75t_R)
+          463.3  _41472_/Y (AO21x1_ASAP7_75t_R)
+          527.6  place2869/Y (BUFx3_ASAP7_75t_L)
+          610.0  _41483_/Y (INVx1_ASAP7_75t_SL)
+          697.0  _26648_/Y (XNOR2x2_ASAP7_75t_R)
+          746.8  _26650_/Y (AO21x1_ASAP7_75t_R)
+          793.6  _26651_/Y (NOR2x1_ASAP7_75t_R)
+          845.4  _26653_/Y (OA21x2_ASAP7_75t_R)
+          845.5  fold_tag[34]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+
+    class sram: no endpoint under 150 ps of slack
+
+    class gate: no endpoint under 150 ps of slack
+
+    class other: slack 116.4 ps, 15 stages
+          136.8  u_train.config_addr[1]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+          232.0  _28886_/Y (INVx1_ASAP7_75t_R)
+          304.4  _28901_/Y (OA31x2_ASAP7_75t_R)
+          370.8  _28902_/Y (AO32x1_ASAP7_75t_R)
+          446.3  _28917_/Y (OA21x2_ASAP7_75t_R)
+          493.3  _28961_/Y (OA21x2_ASAP7_75t_SL)
+          519.1  _38467_/Y (OA21x2_ASAP7_75t_SL)
+          541.7  _38468_/Y (AO21x1_ASAP7_75t_SL)
+          561.0  _38478_/Y (AOI21x1_ASAP7_75t_SL)
+          582.2  _38479_/Y (NAND2x1_ASAP7_75t_SL)
+          633.8  _38480_/Y (OA22x2_ASAP7_75t_SL)
+          699.8  place1900/Y (BUFx3_ASAP7_75t_L)
+          740.9  _38483_/Y (INVx3_ASAP7_75t_SL)
+          784.8  place1898/Y (BUFx6f_ASAP7_75t_L)
+          827.7  _27868_/Y (AOI211x1_ASAP7_75t_R)
+          827.8  u_train.violation_count[14]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
 
 The stage-3 path runs from the macro's read data (239.8 ps, derated)
-through the tag compare and the longest-match select::
-
-       239.8  g_table[6].u_table.u_bank1.u_ram/rd_out[30] (fakeram7_256x32)
-       422.7  _43574_/Y (XNOR2x2_ASAP7_75t_R)
-       494.3  _43596_/Y (OA21x2_ASAP7_75t_SL)
-       621.2  place2630/Y (BUFx2_ASAP7_75t_L)
-       758.6  place2110/Y (BUFx2_ASAP7_75t_L)
-       883.9  pred0_record[162]$_SDFF_PN0_/D (SDFHx1_ASAP7_75t_L)
+through the tag compare and the longest-match select.
 
 Placed timing was inside 5% of the period, so the clock tree followed.
 
