@@ -29,14 +29,6 @@ proc constraint_file {mode} {
   return [file join $::constraints_dir mdp_$mode.sdc]
 }
 
-# a grade's script for this point of a stage, sourced at the top level
-proc stage_hook {name} {
-  if {[dict exists $::stage_hooks $name]} {
-    puts "hook $name: [dict get $::stage_hooks $name]"
-    uplevel #0 [list source [dict get $::stage_hooks $name]]
-  }
-}
-
 # Pins by edge, or, where the settings name an abstract, its pin shapes,
 # placed once and fixed so that the placement that follows keeps them.
 proc place_edge_pins {} {

@@ -250,7 +250,6 @@ write_db $build/cts/tree.odb
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints [constraint_file flow]
-stage_hook cts_repair
 
 # setup, then hold at both corners
 repair_timing -setup -repair_tns 100

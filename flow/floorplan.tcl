@@ -96,6 +96,5 @@ puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x 
 puts [format "floorplan: west strip %.2f um, channel %.2f um, pair %.2f um, row at y %.2f um, largest table %.1f um2" \
   $west_strip $channel $pair_width $row_y $largest]
 
-stage_hook floorplan_end
 file mkdir $build/floorplan
 write_db $build/floorplan/$top.odb

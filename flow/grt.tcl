@@ -29,7 +29,6 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/grt/congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-stage_hook grt_repair
 set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 repair_timing -setup -repair_tns 100
 unset_dont_use $delay_cells

@@ -38,7 +38,6 @@ global_placement -skip_io -density $density
 place_edge_pins
 
 global_placement -timing_driven -density $density
-stage_hook place_global
 
 # scan chains by location
 # The flops are cut into bands of equal count from south to north. Each chain
@@ -106,7 +105,6 @@ repair_design
 connect_supplies
 
 detailed_placement
-stage_hook place_end
 check_placement -verbose
 
 file mkdir $build/place

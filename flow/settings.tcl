@@ -50,9 +50,7 @@ set bump_points {-6.0 0.0 6.0}
 # IR map: the specification's power of an SRAM accessed every cycle, in W
 set sram_access_watts 1.8e-3
 
-# scripts that a stage sources at its named points (stage_hook), and the
 # setup slack in ps under which the routed ECO moves logic to SLVT
-set stage_hooks [dict create]
 set eco_setup_target 65.0
 
 # A speed grade's settings file, named by GRADE_SETTINGS, overrides the
