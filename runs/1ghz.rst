@@ -339,6 +339,14 @@ configuration fails on it::
     < macro g_table\[3\].u_table.u_bank1.u_ram 100456 25920 R0 FIRM
     > macro g_table\[3\].u_table.u_bank1.u_ram 101032 25920 R0 FIRM
 
+scripts/check_floorplan.tcl now finds scan flops by their scan pins. Its
+planted faults (``make check-floorplan-bad``, run by CI) include a resized
+scan flop outside every chain, which the census by the x1 master had let
+pass; in a rehearsal of .ci/run on a clone of commit 5ffd09e::
+
+    FAIL 1 SDFHx2_ASAP7_75t_L flops are in no chain, such as eco_scan_flop
+    check-floorplan-bad: every planted fault was caught
+
 Releases 1.0 and 1.1
 ====================
 
