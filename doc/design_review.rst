@@ -370,9 +370,8 @@ Release 1.2, the 1 GHz speed grade
 The plan of the 1 GHz grade was reviewed against the requirements, the
 limits of both grades and the parts of the flow that it reuses, by working
 the first builds of the grade through them. The grade's limits are no
-looser than those of the 900 MHz grade. G1 and G2 are shown closed on the
-working build (runs/1ghz.rst), and each row is also to be shown by the
-release run of release 1.2, which has not been made.
+looser than those of the 900 MHz grade. The release run of release 1.2
+(runs/1ghz.rst, section Release run) shows every row closed.
 
 .. list-table:: Findings on the 1 GHz grade
    :header-rows: 1
@@ -396,7 +395,8 @@ release run of release 1.2, which has not been made.
        signoff/mdp_1ghz.toml starts from the final database of release 1.1
        and keeps ports, pins, pin order and outline.
      - frozen check of signoff/mdp_1ghz.toml: passes in SIGNOFF PASS of
-       the grade (commit 5ffd09e), and fails on the grade's layout with
+       the grade (commit 5ffd09e and the release run of d18aeb2), and
+       fails on the grade's layout with
        ``lkp0_valid`` moved (``make 1ghz-frozen-bad``); make
        1ghz-floorplan-check finds the floorplan equal to release 1.1's
    * - G2
@@ -412,9 +412,9 @@ release run of release 1.2, which has not been made.
        (flow/settings.tcl, constraints/mdp_core_clk.sdc). The grade's
        values are in constraints/1ghz/ and flow/1ghz/, and the stamps name
        their constraint files one by one (SDC list of the Makefile).
-     - ``make finish eco1-finish`` in a copy of commit dc2299c rebuilt
-       every database of release 1.0 and release 1.1's final database byte
-       for byte; the release run must show it again (open)
+     - the release run of commit d18aeb2 rebuilt the final databases of
+       releases 1.0 and 1.1 byte for byte, as a copy of commit dc2299c had
+       done for every stage of release 1.0
    * - G3
      - A Liberty model of the grade named views/mdp_1ghz_func_ss.lib would
        match the [[rebuilt]] pattern views/mdp_*.lib of release 1.1, which
@@ -424,6 +424,5 @@ release run of release 1.2, which has not been made.
      - The grade's views are in views/1ghz/ under the file names of
        release 1.1, and the grade's configuration has its own [[rebuilt]]
        entries, which the patterns of release 1.1 do not match.
-     - rebuilt check of the grade, passed in SIGNOFF PASS of the grade
-       (commit 5ffd09e); the rebuilt check of release 1.1 with views/1ghz/
-       present is to be shown by the release run (open)
+     - rebuilt checks of both configurations, which passed in the release
+       run of commit d18aeb2 with views/ and views/1ghz/ in place

@@ -808,11 +808,11 @@ name (``mdp``) of release 1.1. Its abstract has release 1.1's outline, pin
 shapes and obstructions, and differs only in the antenna gate area of two
 test inputs, which its own synthesis buffers with smaller cells:
 ``mbist_en`` 0.002160 um2 and ``test_mode`` 0.003240 um2. The figures
-below come from the working build of commit 5ffd09e (runs/1ghz.rst); the
+below come from the release run of commit d18aeb2 (runs/1ghz.rst); the
 other figures in these notes that name a run are those of release 1.1 and
 do not apply to the grade.
 
-.. list-table:: Clock of the 1 GHz grade at SS (sign-off, commit 5ffd09e)
+.. list-table:: Clock of the 1 GHz grade at SS (release run of commit d18aeb2)
    :header-rows: 1
 
    * - Figure

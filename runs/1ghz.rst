@@ -357,6 +357,32 @@ and release 1.1's routed and final databases, were byte-equal to the
 released ones. After the ECO hook of commit 5ffd09e the same copy reran
 release 1.0's ECO stage, which wrote eco.odb byte for byte again.
 
+Release run
+===========
+
+``make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit d18aeb2 beside the
+locked limits, with an empty build folder and an empty HOME and no pull
+during the run. It took 200 min (12,009 s) and exited 0.
+
+- Release 1.0's final database and release 1.1's final database were byte
+  for byte equal to the released ones, and every stage database of the
+  grade, its final database and its views were equal to those of the
+  working build and to views/1ghz/. The figures that it recorded equal
+  runs/signoff.csv.
+- ``SIGNOFF PASS mdp: 28 passed``; ``SIGNOFF OPEN mdp_eco1: 29 passed; open:
+  goals`` (the listed wire goal); ``SIGNOFF PASS mdp_1ghz: 30 passed``.
+- Every own script passed on the three layouts: scan shift, MBIST (2,561
+  cycles, at 1 GHz on the grade), four-state, SLVT share (12.1%, 12.2%,
+  10.6%), floorplan check, IR map (VDD 0.92%, 0.92% and 1.03%) and
+  clock-pin slew (35.1, 53.1 and 53.5 ps at SS). The floorplan comparison
+  found 52,731 items equal to release 1.1's, and both failing cases failed.
+
+``signoff run signoff/mdp_1ghz.toml --release`` on that build ended::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS mdp_1ghz: 31 passed; not applicable: antenna, levels, faults
+
 Attempts
 ========
 
@@ -368,9 +394,6 @@ latency change or RTL change was needed, so none was made.
 Not done
 ========
 
-- The release run (``make signoff`` of all three configurations in a fresh
-  clone) has not been made for release 1.2, so the figures above are from
-  the working build.
 - The grade's hold margin is +1.6 ps in shift at FF, against +2.8 ps in
   release 1.1. No timing of the grade inside the core was run.
 - The placed class report uses placement parasitics and ideal clocks; the

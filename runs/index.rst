@@ -299,6 +299,15 @@ runs that decided something follow the table.
      - 0
      - n/a
      - every database byte-equal to the released ones, 78 min
+   * - release run of release 1.2, make signoff in a fresh clone of commit d18aeb2 (routed)
+     - SIGNOFF PASS mdp (28 passed); SIGNOFF OPEN mdp_eco1 (29 passed, wire goal); SIGNOFF PASS mdp_1ghz (30 passed, 31 with --release); every own script passes on the three layouts
+     - 1.2: +66.0 / +70.8
+     - 0
+     - 1.2: +1.6
+     - n/a
+     - 0
+     - 1.2: 4,738.6
+     - releases 1.0 and 1.1 byte-equal to the released databases, 200 min
 
 Records
 =======

@@ -14,12 +14,15 @@ It comes in two speed grades with one function, outline and set of pins:
 
 ## Targets and results
 
-Figures of releases 1.0 and 1.1 come from the release run of release 1.1:
+Figures of all three releases come from the release run of release 1.2:
 `make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` in a clean clone of commit e9e2867 with an empty
-build folder and an empty HOME (runs/eco1.rst, section Release run).
-Figures of release 1.2 come from the working build of commit 5ffd09e
-(runs/1ghz.rst); its release run has not been made yet.
+SIGNOFF_FLAGS=--record` in a fresh clone of commit d18aeb2 with an empty
+build folder and an empty HOME, which rebuilt releases 1.0 and 1.1 byte for
+byte, built the 1 GHz grade and ran all three configurations and the
+project's own scripts (runs/1ghz.rst, section Release run). Release 1.1's
+own release run (a clean clone of commit e9e2867, runs/eco1.rst) gave the
+same figures for releases 1.0 and 1.1, with one check fewer passed in each,
+since no locked limits lay beside that clone.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|---|
@@ -45,7 +48,7 @@ Figures of release 1.2 come from the working build of commit 5ffd09e
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | the same | the same | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | the same | the same | sign-off |
 | cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | sign-off |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 27 passed | SIGNOFF OPEN, wire goal | SIGNOFF PASS, 30 passed (working build) | sign-off |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | sign-off, release run of d18aeb2 |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | `make views`, `make 1ghz-views` |
 
 ## Release 1.2
@@ -70,10 +73,12 @@ the routed database, setup at SS was +66.0 ps, and one hold path from
 `scan_in[1]` was mended by flow/1ghz/eco_hold.tcl, which gives the first
 cell after such a port its slower twin. `signoff run signoff/mdp_1ghz.toml`
 on the working build of commit 5ffd09e ended SIGNOFF PASS with 30 checks
-passed, and every own script passed on the grade's layout. Release 1.2 is
-not yet released: the release run, one `make signoff` of all three
-configurations in a fresh clone, followed by `signoff run
-signoff/mdp_1ghz.toml --release`, is still to be made.
+passed, and every own script passed on the grade's layout. The release
+run, one `make signoff` of all three configurations in a fresh clone of
+commit d18aeb2, took 200 min and ended mdp PASS, mdp_eco1 OPEN on its
+listed wire goal alone and mdp_1ghz PASS, with every own script passing on
+the three layouts; `signoff run signoff/mdp_1ghz.toml --release` on its
+build ended SIGNOFF PASS with 31 checks passed. Release 1.2 is signed off.
 
 ## Release 1.1
 
@@ -120,18 +125,15 @@ release 1.0 (RTL frozen at commit 9b0b3e1, release records at commit
 e9e2867) the 1.0 stages rebuilt build/finish/final.odb byte for byte equal
 to the working build's, and `signoff run signoff/mdp.toml`, now with mode
 `capture`, ended SIGNOFF PASS with 27 checks passed, every own script
-passing on its netlist and layout. `make finish` rebuilds the release 1.0
+passing on its netlist and layout. The release run of release 1.2 (commit
+d18aeb2) rebuilt it byte for byte again and ended SIGNOFF PASS with 28
+checks passed. `make finish` rebuilds the release 1.0
 database alone, and a checkout of commit 022e9a9 gives the release exactly
 as it was signed off, views and records included. The outline is a die of 184.464 x 95.040 um
 (17,531 um2) around a core of 180.144 x 90.720 um, in both releases.
 
 ## Open items
 
-- Release 1.2 has no release run yet: `make signoff` of all three
-  configurations in a fresh clone, which must rebuild releases 1.0 and 1.1
-  byte for byte and end mdp PASS, mdp_eco1 OPEN on its wire goal and
-  mdp_1ghz PASS, then `signoff run signoff/mdp_1ghz.toml --release`. Its
-  figures above come from the working build of commit 5ffd09e.
 - The grade's hold slack is +1.6 ps in shift at FF, the least of the three
   releases, and no timing of the grade inside the core was run.
 - Release 1.1 misses its signal wire goal: 2.528e5 um against at most
