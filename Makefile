@@ -184,10 +184,12 @@ $(LAYOUT)/final_ir.txt: $(IR_INPUTS)
 	@cat $(@D)/ir_map.log $(@D)/ir_map_liberty.log > $@
 	@grep -E '^(VDD|VSS): worst|^ir_map' $(@D)/ir_map.log
 
-# whole sign-off from a clean checkout: release 1.0, then its ECO, then the
-# 1 GHz grade; the command and the project's own scripts on the three final
-# netlists and layouts, and the hand-off views of the ECO and the grade.
-# Every step runs, and any failure fails.
+# whole sign-off from a clean checkout: release 1.0, then its ECO, the 1 GHz
+# grade and the derivative with four tagged tables; the command and the
+# project's own scripts on the four final netlists and layouts, and the
+# hand-off views of the ECO, the grade and the derivative. The patched
+# sources are made first, and the three layouts then build side by side,
+# each at its pinned thread counts. Every step runs, and any failure fails.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_OUT = $(BUILD)/signoff/eco1
 ECO1_VIEWS = VIEW_SRC=$(BUILD)/eco1/finish SIGNOFF_CONFIG=signoff/mdp_eco1.toml
@@ -197,33 +199,55 @@ define own_scripts
 	$(PYTHON) scripts/mbist_sim.py $(2) $(1)/mdp.v || status=1; \
 	$(PYTHON) scripts/fourstate_sim.py $(2) $(3) $(1)/mdp.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(1)/final.odb || status=1; \
-	FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
+	$(4) FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
 endef
 
-signoff:
+.PHONY: signoff-layouts release10-layout grade-layout t4-layout
+
+release10-layout:
 	@$(MAKE) --no-print-directory finish
 	@$(MAKE) --no-print-directory eco1-finish
 	@$(MAKE) --no-print-directory views $(ECO1_VIEWS)
-	@$(MAKE) --no-print-directory 1ghz-finish
-	@$(MAKE) --no-print-directory 1ghz-views
+
+grade-layout:
+	@$(GRADE_MAKE) finish
+	@$(GRADE_MAKE) views
+
+t4-layout:
+	@$(T4_MAKE) finish
+	@$(T4_MAKE) views
+
+signoff-layouts: release10-layout grade-layout t4-layout
+
+signoff:
+	@$(MAKE) --no-print-directory eco1-src t4-src
+	@$(MAKE) --no-print-directory -j 3 signoff-layouts
 	@status=0; \
 	$(MAKE) --no-print-directory check-eco1-frozen || status=1; \
 	$(MAKE) --no-print-directory check-views $(ECO1_VIEWS) || status=1; \
 	$(MAKE) --no-print-directory 1ghz-check-views || status=1; \
 	$(MAKE) --no-print-directory 1ghz-floorplan-check-bad || status=1; \
 	$(MAKE) --no-print-directory 1ghz-frozen-bad || status=1; \
+	$(MAKE) --no-print-directory t4-check-views || status=1; \
+	$(MAKE) --no-print-directory t4-outline || status=1; \
+	$(MAKE) --no-print-directory t4-sources || status=1; \
+	$(MAKE) --no-print-directory t4-integration || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(BUILD)/eco1/finish || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(GRADE)/finish $(GRADE_ENV) || status=1; \
+	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(T4)/finish $(T4_ENV) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/mdp_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(T4_CONFIG) --out $(T4_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory ir || status=1; \
 	$(MAKE) --no-print-directory ir LAYOUT=$(BUILD)/eco1/finish SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory ir LAYOUT=$(GRADE)/finish SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) $(GRADE_ENV) || status=1; \
+	$(T4_MAKE) ir SIGNOFF_OUT=$(T4_SIGNOFF_OUT) || status=1; \
 	$(call own_scripts,$(BUILD)/finish) \
 	$(call own_scripts,$(BUILD)/eco1/finish,,--design $(ECO1_DESIGN)) \
-	$(call own_scripts,$(GRADE)/finish,--period-ns 1.0,--design designs/mdp_1ghz.json) \
+	$(call own_scripts,$(GRADE)/finish,--period-ns 1.0,--design designs/mdp_1ghz.json,GRADE_SETTINGS=flow/1ghz/settings.tcl) \
+	$(call own_scripts,$(T4)/finish,,--design $(T4_DESIGN),GRADE_SETTINGS=flow/t4/settings.tcl) \
 	exit $$status
 
 # checks for every landing
@@ -235,14 +259,16 @@ early: $(BUILD)/place/placed.odb
 check-floorplan: $(BUILD)/place/placed.odb
 	FLOORPLAN_DB=$< $(OPENROAD) scripts/check_floorplan.tcl
 
-# the floorplan check must catch a turned macro, a pin on the wrong edge, a
-# cell in a keep-out, a cut chain, a grown die and a cell outside the core
+# the floorplan check must catch a turned macro, a missing macro, a pin on the
+# wrong edge, a cell in a keep-out, a cut chain, a grown die and a cell outside
+# the core
 check-floorplan-bad: $(BUILD)/place/placed.odb
 	@FLOORPLAN_DB=$< BAD_DB=$(BUILD)/place/bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl > $(BUILD)/place/bad.log 2>&1
 	@if FLOORPLAN_DB=$(BUILD)/place/bad.odb $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/place/check_bad.log 2>&1; then \
 	  echo "check-floorplan-bad: the bad floorplan passed"; exit 1; fi
 	@grep '^FAIL' $(BUILD)/place/check_bad.log
-	@for expected in 'table 2 banks are R0 and R0' 'port lkp0_valid is on the bottom edge' 'lie in the keep-out' 'does not end at scan_out' 'not the frozen' 'outside the frozen core' 'SDFHx2_ASAP7_75t_L flops are in no chain'; do \
+	@for expected in 'table 2 banks are R0 and R0' 'port lkp0_valid is on the bottom edge' 'lie in the keep-out' 'does not end at scan_out' 'not the frozen' 'outside the frozen core' 'SDFHx2_ASAP7_75t_L flops are in no chain' \
+	  'macros, but mbist_fail has'; do \
 	  grep -q "$$expected" $(BUILD)/place/check_bad.log || { echo "check-floorplan-bad: missed '$$expected'"; exit 1; }; done
 	@echo "check-floorplan-bad: every planted fault was caught"
 
@@ -271,7 +297,7 @@ function-eco1: eco1-src
 function-1ghz: eco1-src
 	signoff run signoff/mdp_1ghz.toml -j $(SIGNOFF_JOBS) --only lock,design --out $(BUILD)/signoff/function_1ghz
 
-ci: function function-eco1 function-1ghz flow-ci
+ci: function function-eco1 function-1ghz t4-ci flow-ci
 
 # small layout picture for the README: the routed GDS, with M3, M4 and the
 # cell outlines shown
@@ -286,3 +312,4 @@ include flow/docs.mk
 include flow/eco1.mk
 include flow/integration.mk
 include flow/1ghz.mk
+include flow/t4.mk

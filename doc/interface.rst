@@ -8,6 +8,33 @@ of ``core_clk``. An input presented in cycle t is held through cycle t and
 is taken by a port register at the rising edge that ends the cycle. Every
 output comes from a register. There is no back-pressure on any port.
 
+Sizes
+=====
+
+The block is built with six tagged tables (T1 to T6) in releases 1.0 to 1.2
+and with four (T1 to T4) in release 1.3. Together with the base table T0
+that gives ``NUM_TABLES`` tables of two banks each. The ports, registers and
+outcomes are the same at both sizes, except for the widths below.
+
+.. list-table:: Widths that follow the number of tagged tables
+   :header-rows: 1
+
+   * - Item
+     - Six tagged tables
+     - Four tagged tables
+   * - tables (``NUM_TABLES``)
+     - 7
+     - 5
+   * - macros, and bits of ``mbist_fail``
+     - 14
+     - 10
+   * - bits of ``predn_record`` and ``trnn_record`` (``RECORD_W``)
+     - 208
+     - 162
+   * - bits of TABLE_OFF, and of the record's read mask
+     - 7
+     - 5
+
 Ports
 =====
 
@@ -86,8 +113,8 @@ Predictions leave on the north edge. Every field is zero in a cycle in which
      - distance back in the store queue when ``hit`` is set, else zero
    * - ``predn_record``
      - out
-     - 208
-     - the record (layout in the specification), returned with training
+     - ``RECORD_W``
+     - the record (section Record), returned with training
 
 Training and configuration enter on the south edge, from the load-store unit.
 
@@ -114,7 +141,7 @@ Training and configuration enter on the south edge, from the load-store unit.
        (confirmation), unused otherwise
    * - ``trnn_record``
      - in
-     - 208
+     - ``RECORD_W``
      - the prediction's record; for configuration, bits 3:0 are the register
        address and bits 19:4 the data
 
@@ -161,8 +188,61 @@ Clocks, reset and test enter and leave on the west edge.
      - the memory test has finished
    * - ``mbist_fail``
      - out
-     - 14
+     - one per macro
      - bit 2j+b is set when bank b of table j failed; sticky until reset
+
+Record
+======
+
+The record is packed from bit 0 in the order of the table below, with no
+gaps, so its offsets follow from the field widths and ``NUM_TAGGED``. The
+fields of the tagged tables are placed T1 first.
+
+.. list-table:: Record fields
+   :header-rows: 1
+
+   * - Field
+     - Bits, six tagged tables
+     - Bits, four tagged tables
+   * - provider table (0 for T0, i for Ti, 7 for none)
+     - 2:0
+     - 2:0
+   * - alternate table (the same code)
+     - 5:3
+     - 5:3
+   * - read mask, bit j set when the lookup read table j
+     - 12:6
+     - 10:6
+   * - epoch in the lookup's stage 2
+     - 13
+     - 11
+   * - T0 index
+     - 23:14
+     - 21:12
+   * - index of table i, 9 bits each
+     - 77:24, table i from 24 + 9(i-1)
+     - 57:22, table i from 22 + 9(i-1)
+   * - tag of table i, 11 bits each
+     - 143:78, table i from 78 + 11(i-1)
+     - 101:58, table i from 58 + 11(i-1)
+   * - useful counter of table i as read, 2 bits each
+     - 155:144, table i from 144 + 2(i-1)
+     - 109:102, table i from 102 + 2(i-1)
+   * - provider's distance
+     - 162:156
+     - 116:110
+   * - provider's confidence
+     - 165:163
+     - 119:117
+   * - alternate's distance
+     - 172:166
+     - 126:120
+   * - alternate's confidence
+     - 175:173
+     - 129:127
+   * - T0 word as read (both halves)
+     - 207:176
+     - 161:130
 
 Configuration registers
 =======================
@@ -199,7 +279,7 @@ not use.
      - starts the table clear and inverts the epoch
    * - 3
      - TABLE_OFF
-     - data[6:0]
+     - data[NUM_TABLES-1:0]
      - 0
      - bit j set turns table Tj off (release 1.1 on, section Table disable)
 

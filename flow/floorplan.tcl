@@ -37,6 +37,16 @@ foreach inst [$block getInsts] {
   }
 }
 
+# outline at the target utilization, about 2:1 with the long edges north and south
+set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+set derived_height [snap_up [expr {sqrt($core_area / $aspect_ratio)}] 0.54]
+set derived_width [snap_up [expr {$core_area / $derived_height}] 0.432]
+puts [format "floorplan: outline derived from the netlist, core %.3f x %.3f um" $derived_width $derived_height]
+if {$core_outline eq ""} {
+  set core_outline [list $core_margin $core_margin [expr {$core_margin + $derived_width}] [expr {$core_margin + $derived_height}]]
+  set die_outline [list 0 0 [expr {2 * $core_margin + $derived_width}] [expr {2 * $core_margin + $derived_height}]]
+}
+
 # frozen outline, which the netlist must fit at the target utilization
 lassign $core_outline core_x core_y core_top_x core_top_y
 set core_width [expr {$core_top_x - $core_x}]
@@ -62,6 +72,16 @@ if {$west_strip < $west_strip_min} {
 }
 if {$channel < $channel_min} {
   error "floorplan: $tables pairs need [format %.1f [expr {$tables * (2 * $macro_width + $channel_min) + $west_strip_min}]] um, the core is [format %.1f $core_width] um wide"
+}
+
+# a share of the width left beside the row can go to an east strip
+set east_strip 0.0
+if {[info exists east_strip_share]} {
+  set east_strip [snap_down [expr {$east_strip_share * $west_strip}] 0.432]
+  if {$west_strip - $east_strip < $west_strip_min} {
+    error "floorplan: an east strip of [format %.2f $east_strip] um leaves the west strip under $west_strip_min um"
+  }
+  set west_strip [expr {$west_strip - $east_strip}]
 }
 
 # macro row across the middle, T0 at the west, bank 0 mirrored to face its bank 1
@@ -93,8 +113,8 @@ place_edge_pins
 check_macros
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
   $cell_area $macro_area $core_width $core_height [expr {100 * $utilization}]]
-puts [format "floorplan: west strip %.2f um, channel %.2f um, pair %.2f um, row at y %.2f um, largest table %.1f um2" \
-  $west_strip $channel $pair_width $row_y $largest]
+puts [format "floorplan: west strip %.2f um, east strip %.2f um, channel %.2f um, pair %.2f um, row at y %.2f um, largest table %.1f um2" \
+  $west_strip $east_strip $channel $pair_width $row_y $largest]
 
 file mkdir $build/floorplan
 write_db $build/floorplan/$top.odb

@@ -62,6 +62,17 @@ if {$sram_model eq "spec"} {
   error "ir: SRAM_POWER is $sram_model, not spec or liberty"
 }
 
+# every SRAM of the database must have a power
+set srams [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    dict set srams [string map {\\ {}} [$inst getName]] 0
+  }
+}
+if {![dict size $srams]} {
+  error "ir: $database has no $macro_master"
+}
+
 set table [open $::env(POWER_TABLE)]
 gets $table
 set total 0.0
@@ -84,14 +95,60 @@ while {[gets $table line] >= 0} {
   set total [expr {$total + $watts}]
   if {$cell eq $macro_master} {
     set sram_total [expr {$sram_total + $watts}]
+    dict incr srams $name
   }
   incr count
 }
 close $table
+set unpowered [dict keys [dict filter $srams value 0]]
+if {[llength $unpowered]} {
+  error "ir: the power table has no power for [llength $unpowered] of [dict size $srams] SRAMs, such as [lindex $unpowered 0]"
+}
+puts "ir: [dict size $srams] SRAMs in $database, each with its power"
 puts [format "ir: %d instances, %.2f mW at %.2f times the workload, SRAMs %.2f mW from %s power" $count [expr {$total * 1e3}] $scale [expr {$sram_total * 1e3}] $sram_model]
 
 # drop on each rail, fed only at the bump source points
 set out $::env(IR_PREFIX)
+set handle [open ${out}_srams.txt w]
+puts $handle [join [dict keys $srams] \n]
+close $handle
+
+# The source points come from the power grid stage of BUILD_DIR, so they are
+# held to the bump array of this die, to avoid feeding one layout from the
+# bumps of another.
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $units}]
+set die_height [expr {[$die dy] / $units}]
+set columns [expr {int(($die_width - $bump_pad) / $bump_pitch) + 1}]
+set rows [expr {int(($die_height - $bump_pad) / $bump_pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
+set reach [tcl::mathfunc::max {*}[lmap offset $bump_points {expr {abs($offset)}}]]
+foreach net {VDD VSS} {
+  set fed [dict create]
+  set points 0
+  set input [open $build/pdn/$net.vsrc]
+  while {[gets $input line] >= 0} {
+    lassign [lmap value [split $line ,] {string trim $value}] x y
+    set column [expr {round(($x - $first_x) / $bump_pitch)}]
+    set row [expr {round(($y - $first_y) / $bump_pitch)}]
+    set bump_net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    if {$column < 0 || $column >= $columns || $row < 0 || $row >= $rows || $bump_net ne $net
+        || abs($x - $first_x - $column * $bump_pitch) > $bump_pad / 2
+        || abs($y - $first_y - $row * $bump_pitch) > $reach + 0.001} {
+      error "ir: source point ($x, $y) of $build/pdn/$net.vsrc is under no $net bump of the $columns x $rows array of $database"
+    }
+    dict set fed "$column $row" 1
+    incr points
+  }
+  close $input
+  set bumps [expr {($columns * $rows + ($net eq "VDD")) / 2}]
+  if {[dict size $fed] != $bumps} {
+    error "ir: $build/pdn/$net.vsrc feeds [dict size $fed] of the $bumps $net bumps of $database"
+  }
+  puts "ir: $net fed at $bumps bumps of the $columns x $rows array, $points source points"
+}
+
 # each source point spans the width of the M9 strap under the bump
 set strap_width 1.6
 foreach {net volts} {VDD 0.7 VSS 0.0} {

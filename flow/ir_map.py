@@ -35,13 +35,24 @@ def main():
     parser.add_argument("prefix", help="voltage files PREFIX_VDD.csv and PREFIX_VSS.csv")
     parser.add_argument("--supply", type=float, default=0.7)
     parser.add_argument("--limit-pct", type=float, default=3.0, help="largest drop per rail, percent of the supply")
-    parser.add_argument("--sram", default="u_ram", help="name part of every SRAM instance")
     parser.add_argument("--pixel-um", type=float, default=0.5)
     parser.add_argument("--bound", action="store_true", help="report against the limit without judging")
     arguments = parser.parse_args()
 
     limit_v = arguments.supply * arguments.limit_pct / 100
     failed = False
+
+    # the SRAMs of the layout, as flow/ir.tcl found them
+    listing = Path(f"{arguments.prefix}_srams.txt")
+    if not listing.is_file():
+        print(f"ir_map: FAIL no SRAM list {listing}")
+        return 1
+    names = set(listing.read_text().split())
+    if not names:
+        print(f"ir_map: FAIL {listing} names no SRAM")
+        return 1
+    print(f"ir_map: {len(names)} SRAMs in {listing}")
+
     for net, nominal in (("VDD", arguments.supply), ("VSS", 0.0)):
         path = Path(f"{arguments.prefix}_{net}.csv")
         if not path.is_file():
@@ -54,11 +65,14 @@ def main():
                 drop = abs(nominal - float(row["Voltage"]))
                 x, y = float(row["X location"]), float(row["Y location"])
                 points.append((x, y, drop))
-                if arguments.sram in row["Instance"]:
-                    name = row["Instance"].replace("\\", "")
+                name = row["Instance"].replace("\\", "")
+                if name in names:
                     srams[name] = max(srams.get(name, 0.0), drop)
         if not points:
             print(f"ir_map: FAIL {path} holds no nodes")
+            return 1
+        if len(srams) != len(names):
+            print(f"ir_map: FAIL {path} has nodes of {len(srams)} of the {len(names)} SRAMs, none of {sorted(names - set(srams))[0]}")
             return 1
 
         worst = max(point[2] for point in points)

@@ -41,9 +41,13 @@ proc path_class {path} {
   return other
 }
 
+set slack_limit 150
+if {[info exists ::env(SLACK_LIMIT)]} {
+  set slack_limit $::env(SLACK_LIMIT)
+}
 set worst [dict create]
 set counts [dict create]
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50000 -endpoint_path_count 1 -slack_max 150] {
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 50000 -endpoint_path_count 1 -slack_max $slack_limit] {
   set class [path_class $path]
   dict incr counts $class
   if {![dict exists $worst $class]} {
@@ -55,8 +59,8 @@ set report [file rootname $database]_classes_$mode.txt
 set handle [open $report w]
 foreach {class patterns} $classes {
   if {![dict exists $worst $class]} {
-    puts "classes $mode $class: no endpoint under 150 ps of slack"
-    puts $handle "class $class: no endpoint under 150 ps of slack"
+    puts "classes $mode $class: no endpoint under $slack_limit ps of slack"
+    puts $handle "class $class: no endpoint under $slack_limit ps of slack"
     continue
   }
   set path [dict get $worst $class]
@@ -67,9 +71,9 @@ foreach {class patterns} $classes {
       incr stages
     }
   }
-  set line [format "class %s: slack %.1f ps, %d stages, %s -> %s, %d endpoints under 150 ps" $class \
+  set line [format "class %s: slack %.1f ps, %d stages, %s -> %s, %d endpoints under %s ps" $class \
     [get_property $path slack] $stages [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]] [dict get $counts $class]]
+    [get_full_name [get_property $path endpoint]] [dict get $counts $class] $slack_limit]
   puts "classes $mode $line"
   puts $handle $line
   foreach point [get_property $path points] {

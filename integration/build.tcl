@@ -66,7 +66,7 @@ foreach net {VDD VSS} {
 }
 
 # wrapper netlist
-read_checked read_verilog [file dirname [info script]]/mdp_wrapper.v
+read_checked read_verilog $::env(INTEGRATION_WRAPPER)
 link_design mdp_wrapper
 set block [ord::get_db_block]
 

@@ -19,8 +19,23 @@ proc microns {value} {
 }
 
 # frozen outline: die and core as set at RTL freeze, every instance inside the core
+set settings_files [list flow/settings.tcl]
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  lappend settings_files $::env(GRADE_SETTINGS)
+}
+puts "outline: frozen outline from [join $settings_files { and }]"
 foreach {name box outline} [list die $die $die_outline core $core $core_outline] {
   set found [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  set numbers [expr {[llength $outline] == 4}]
+  foreach value $outline {
+    if {![string is double -strict $value]} {
+      set numbers 0
+    }
+  }
+  if {!$numbers} {
+    fault "the settings give no frozen $name outline ('$outline')"
+    continue
+  }
   foreach value $found frozen $outline {
     if {abs($value - $frozen) > 0.0005} {
       fault [format "%s is %s um, not the frozen %s um" $name [join [lmap v $found {format %.3f $v}] " "] $outline]
@@ -76,6 +91,25 @@ foreach inst $macros {
   dict set banks $table $bank $inst
 }
 set tables [lsort -integer [dict keys $banks]]
+
+# one mbist_fail bit for each macro, and tables numbered from T0 without a gap
+set fail_bits 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^mbist_fail\\?\[\d+\\?\]$} [$bterm getName]]} {
+    incr fail_bits
+  }
+}
+puts "macros: [llength $macros] in [llength $tables] tables, mbist_fail of $fail_bits bits"
+if {[llength $macros] != $fail_bits} {
+  fault "[llength $macros] macros, but mbist_fail has $fail_bits bits"
+}
+for {set table 0} {$table < [llength $tables]} {incr table} {
+  if {[lindex $tables $table] != $table} {
+    fault "table $table is missing from the macro row"
+    break
+  }
+}
+
 set previous_east ""
 foreach table $tables {
   if {[dict size [dict get $banks $table]] != 2} {
@@ -98,12 +132,27 @@ foreach table $tables {
     fault [format "table %d channel %.2f um is outside %.0f to %.0f um" $table $channel $channel_min $channel_max]
   }
   if {$previous_east ne "" && [$box0 xMin] != $previous_east} {
-    fault "table $table does not stand back to back with table [expr {$table - 1}]"
+    fault "table $table does not stand back to back with table $previous_table"
   }
   set previous_east [$box1 xMax]
+  set previous_table $table
 }
-if {[llength $tables] && [lindex $tables 0] != 0} {
-  fault "table 0 is missing"
+
+# The width beside the row is a west strip, and an east strip only where the
+# settings share it out (east_strip_share), since release 1.0's row ends at
+# the core's east edge.
+set first [lindex $tables 0]
+set last [lindex $tables end]
+if {[llength $tables] && [dict exists $banks $first 0] && [dict exists $banks $last 1]} {
+  set west_strip [microns [expr {[[[dict get $banks $first 0] getBBox] xMin] - [$core xMin]}]]
+  set east_strip [microns [expr {[$core xMax] - [[[dict get $banks $last 1] getBBox] xMax]}]]
+  puts [format "row: west strip %.2f um, east strip %.2f um" $west_strip $east_strip]
+  if {$west_strip < $west_strip_min - 0.001} {
+    fault [format "west strip %.2f um is under %.1f um" $west_strip $west_strip_min]
+  }
+  if {$east_strip > 0.432 && ![info exists east_strip_share]} {
+    fault [format "east strip %.2f um, but the settings give no east_strip_share" $east_strip]
+  }
 }
 set y_mid [expr {([$core yMin] + [$core yMax]) / 2.0}]
 foreach inst $macros {

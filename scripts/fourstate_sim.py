@@ -169,6 +169,11 @@ def main():
                if name not in controls]
     if missing:
         return netsim.verdict(SCRIPT, False, f"the netlist has no {', '.join(missing)} output")
+    banks = netsim.table_banks(netlist, arguments.model)
+    width = len(netlist.port_bits("mbist_fail"))
+    print(f"macros: {netsim.describe_banks(banks)}, mbist_fail of {width} bits")
+    if len(banks) != width:
+        return netsim.verdict(SCRIPT, False, f"the netlist has {len(banks)} macros, but mbist_fail has {width} bits")
 
     # scan_out is judged once its chain has been loaded from scan_in
     starts = {chain: 0 for chain in range(arguments.chains)}

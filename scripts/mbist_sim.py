@@ -71,20 +71,13 @@ def judge(output, limit, expected, width):
     return cycles, None
 
 
-def bank_of(name):
-    """Return the mbist_fail bit of a macro instance, or None."""
-    bank = re.search(r"g_table\[(\d+)\]\.u_table\.u_bank([01])\.u_ram$", name)
-    return 2 * int(bank.group(1)) + int(bank.group(2)) if bank else None
-
-
 def main():
     parser = argparse.ArgumentParser(description="Run MBIST on a netlist with clean and faulty SRAM models.")
     parser.add_argument("netlist")
     parser.add_argument("--model", default=str(netsim.MACRO_MODEL), help="plain-write SRAM model")
     parser.add_argument("--stuck-model", default=str(STUCK_MODEL), help="SRAM model with a stuck read bit")
     parser.add_argument("--stuck-macro", action="append",
-                        help="macro that gets the stuck bit, one run each; default every table bank")
-    parser.add_argument("--tables", type=int, default=7, help="tables of two banks, for the default list")
+                        help="macro that gets the stuck bit, one run each; default every macro of the netlist")
     parser.add_argument("--limit", type=int, default=2600, help="cycles from reset to mbist_done")
     parser.add_argument("--period-ns", type=float, default=1.111, help="core_clk's period")
     parser.add_argument("--jobs", type=int, default=4, help="simulations at a time")
@@ -93,17 +86,22 @@ def main():
     timer = netsim.Timer()
     work = netsim.work_dir(SCRIPT, arguments.work)
 
-    macros = arguments.stuck_macro or [f"g_table[{table}].u_table.u_bank{bank}.u_ram"
-                                       for table in range(arguments.tables) for bank in (0, 1)]
-    for macro in macros:
-        if bank_of(macro) is None:
-            return netsim.verdict(SCRIPT, False, f"{macro} is not a table bank")
-
-    library = netsim.build_cell_library(work)
+    # one mbist_fail bit for each macro of the netlist, bank 2j+b of table j
     netlist = netsim.Netlist(arguments.netlist)
     width = len(netlist.port_bits("mbist_fail"))
     if not width or "mbist_done" not in netlist.ports:
         return netsim.verdict(SCRIPT, False, "the netlist has no mbist_done or mbist_fail port")
+    banks = netsim.table_banks(netlist, arguments.model)
+    print(f"macros: {netsim.describe_banks(banks)}, mbist_fail of {width} bits")
+    if len(banks) != width:
+        return netsim.verdict(SCRIPT, False, f"the netlist has {len(banks)} macros, but mbist_fail has {width} bits")
+    bank_of = {name: bank for bank, name in banks.items()}
+    macros = arguments.stuck_macro or [banks[bank] for bank in sorted(banks)]
+    for macro in macros:
+        if macro not in bank_of:
+            return netsim.verdict(SCRIPT, False, f"{macro} is no macro of the netlist")
+
+    library = netsim.build_cell_library(work)
     half_period = netsim.half_period(arguments.period_ns)
     (work / "mbist_bench.v").write_text(bench(netlist, arguments.limit, half_period))
 
@@ -131,7 +129,7 @@ def main():
 
     for name, _, _, stuck in runs[1:]:
         macro, bit, level = stuck
-        expected_bit = bank_of(macro)
+        expected_bit = bank_of[macro]
         armed = re.findall(r"^STUCK (\S+) bit", outputs[name], re.M)
         stuck_cycles, problem = judge(outputs[name], arguments.limit, 1 << expected_bit, width)
         if len(armed) != 1:

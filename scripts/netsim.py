@@ -449,6 +449,46 @@ def instance_name(name):
     return name.replace("\\", "")
 
 
+# SRAM macros
+
+BANK_NAME = re.compile(r"^g_table\[(\d+)\]\.u_table\.u_bank([01])\.u_ram$")
+
+
+def macro_cells(model=MACRO_MODEL):
+    cells = set(re.findall(r"^\s*module\s+(\w+)", Path(model).read_text(), re.M))
+    if not cells:
+        raise NetsimError(f"{model} defines no SRAM module")
+    return cells
+
+
+def table_banks(netlist, model=MACRO_MODEL):
+    """Return the macro instance of every bank, by bank number 2j+b of table j."""
+    cells = macro_cells(model)
+    banks = {}
+    for instance in netlist.instances.values():
+        if instance.cell not in cells:
+            continue
+        name = instance_name(instance.name)
+        match = BANK_NAME.match(name)
+        if not match:
+            raise NetsimError(f"macro {name} belongs to no table bank")
+        bank = 2 * int(match.group(1)) + int(match.group(2))
+        if bank in banks:
+            raise NetsimError(f"macros {banks[bank]} and {name} are both bank {bank}")
+        banks[bank] = name
+    if not banks:
+        raise NetsimError(f"{netlist.path} has no {' or '.join(sorted(cells))} instance")
+    missing = [bank for bank in range(max(banks) + 1) if bank not in banks]
+    if missing or len(banks) % 2:
+        absent = missing or [len(banks)]
+        raise NetsimError(f"{len(banks)} macros, but table {absent[0] // 2} lacks bank {absent[0] % 2}")
+    return banks
+
+
+def describe_banks(banks):
+    return f"{len(banks)} in {len(banks) // 2} tables"
+
+
 def instance_block(text, instance):
     header = re.compile(r"^\s*\w+\s+(?:\\" + re.escape(instance) + r"\s|" + re.escape(instance) + r"\s*\()", re.M)
     start = header.search(text)

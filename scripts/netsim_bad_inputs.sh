@@ -2,7 +2,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-netlist=${1:?usage: scripts/netsim_bad_inputs.sh NETLIST}
+netlist=${1:?usage: scripts/netsim_bad_inputs.sh NETLIST [DESIGN_FILE]}
+design=${2:-design.json}
 work=build/netsim/bad
 mkdir -p "$work"
 missed=0
@@ -31,8 +32,8 @@ python3 tests/cases/fourstate_bad.py "$netlist" "$work/fourstate_noreset.v" || e
 
 expect_failure scan_hold "chain 2 gave" python3 scripts/scan_shift_sim.py "$work/scan_hold.v" --work "$work/scan_hold"
 expect_failure scan_cut "chain 5 ends after" python3 scripts/scan_shift_sim.py "$work/scan_cut.v" --work "$work/scan_cut"
-expect_failure mbist_address "clean run: mbist_fail is 00000100000000" python3 scripts/mbist_sim.py "$work/mbist_address.v" --work "$work/mbist_address"
-expect_failure fourstate_noreset "first pred0_valid" python3 scripts/fourstate_sim.py "$work/fourstate_noreset.v" --work "$work/fourstate_noreset"
+expect_failure mbist_address "clean run: mbist_fail is 0*100000000," python3 scripts/mbist_sim.py "$work/mbist_address.v" --work "$work/mbist_address"
+expect_failure fourstate_noreset "first pred0_valid" python3 scripts/fourstate_sim.py "$work/fourstate_noreset.v" --design "$design" --work "$work/fourstate_noreset"
 expect_failure vt_share_over "SLVT 2 of 7" python3 scripts/vt_share.py tests/cases/vt_share_over.v
 
 exit $missed

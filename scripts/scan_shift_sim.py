@@ -57,6 +57,7 @@ def main():
     library = netsim.build_cell_library(work)
     cells = netsim.cell_pins([library, arguments.model])
     netlist = netsim.Netlist(arguments.netlist)
+    print(f"macros: {netsim.describe_banks(netsim.table_banks(netlist, arguments.model))}")
     chains = netsim.trace_chains(netlist, cells, arguments.chains)
     problems = [chain.problem for chain in chains if chain.problem]
     for problem in problems:

@@ -49,6 +49,8 @@ def main():
         flavour = FLAVOUR.search(master)
         counts[NAMES[flavour.group(1)] if flavour else "other"] += 1
     total = sum(counts.values())
+    macros = sum(1 for master in masters if master in netsim.macro_cells())
+    print(f"macros: {macros} among the instances")
     if not total:
         return netsim.verdict(SCRIPT, False, f"no instances in {arguments.design}")
 

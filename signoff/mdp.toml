@@ -1,4 +1,4 @@
-include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml"]
+include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml", "signoff/mdp.tables6.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,6 +1,6 @@
 # Release 1.2: the 1 GHz speed grade of release 1.1, a new implementation of
 # release 1.1's RTL with release 1.1's function, outline and pins
-include = ["signoff/mdp_1ghz.limits.toml", "signoff/mdp.common.toml"]
+include = ["signoff/mdp_1ghz.limits.toml", "signoff/mdp.common.toml", "signoff/mdp.tables6.toml"]
 design = "designs/mdp_1ghz.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml", "signoff/mdp_eco1.frozen.toml"]
+include = ["signoff/mdp.limits.toml", "signoff/mdp.common.toml", "signoff/mdp.tables6.toml", "signoff/mdp_eco1.frozen.toml"]
 design = "designs/mdp_eco1.json"
 patience = 3
 

@@ -12,6 +12,18 @@ foreach inst [$block getInsts] {
   }
 }
 
+# bank 1 of the last table removed, so one mbist_fail bit has no macro
+set last_bank ""
+foreach inst [$block getInsts] {
+  if {[regexp {^g_table\\?\[(\d+)\\?\]\.u_table\.u_bank1\.u_ram$} [$inst getName] -> table]} {
+    if {$last_bank eq "" || $table > $last_table} {
+      set last_bank $inst
+      set last_table $table
+    }
+  }
+}
+odb::dbInst_destroy $last_bank
+
 # a lookup pin on the south edge
 set die [$block getDieArea]
 place_pin -pin_name lkp0_valid -layer M5 -location [list 40.0 0.0] -pin_size {0.024 0.048} -force_to_die_boundary

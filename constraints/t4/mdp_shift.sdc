@@ -1,0 +1,2 @@
+# derivative, mode shift: release 1.0's constraints of the mode
+source [file dirname [info script]]/../mdp_shift.sdc
