@@ -188,8 +188,7 @@ $(LAYOUT)/final_ir.txt: $(IR_INPUTS)
 # grade and the derivative with four tagged tables; the command and the
 # project's own scripts on the four final netlists and layouts, and the
 # hand-off views of the ECO, the grade and the derivative. The patched
-# sources are made first, and the three layouts then build side by side,
-# each at its pinned thread counts. Every step runs, and any failure fails.
+# sources are made first. Every step runs, and any failure fails.
 SIGNOFF_FLAGS ?=
 ECO1_SIGNOFF_OUT = $(BUILD)/signoff/eco1
 ECO1_VIEWS = VIEW_SRC=$(BUILD)/eco1/finish SIGNOFF_CONFIG=signoff/mdp_eco1.toml
@@ -202,29 +201,42 @@ define own_scripts
 	$(4) FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
 endef
 
-.PHONY: signoff-layouts release10-layout grade-layout t4-layout
+.PHONY: signoff-lanes signoff-release10 grade-t4-layouts
 
-release10-layout:
-	@$(MAKE) --no-print-directory finish
-	@$(MAKE) --no-print-directory eco1-finish
-	@$(MAKE) --no-print-directory views $(ECO1_VIEWS)
+# releases 1.0 and 1.1, from the layouts to their own checks and sign-off
+signoff-release10:
+	@$(MAKE) --no-print-directory -j 1 finish
+	@$(MAKE) --no-print-directory -j 1 eco1-finish
+	@$(MAKE) --no-print-directory -j 1 views $(ECO1_VIEWS)
+	@status=0; \
+	$(MAKE) --no-print-directory -j 1 check-eco1-frozen || status=1; \
+	$(MAKE) --no-print-directory -j 1 check-views $(ECO1_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k clock-reports || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k clock-reports LAYOUT=$(BUILD)/eco1/finish || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/mdp_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -j 1 ir || status=1; \
+	$(MAKE) --no-print-directory -j 1 ir LAYOUT=$(BUILD)/eco1/finish SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
+	$(call own_scripts,$(BUILD)/finish) \
+	$(call own_scripts,$(BUILD)/eco1/finish,,--design $(ECO1_DESIGN)) \
+	exit $$status
 
-grade-layout:
-	@$(GRADE_MAKE) finish
-	@$(GRADE_MAKE) views
+# the grade's and the derivative's layouts and views, one after the other
+grade-t4-layouts:
+	@$(GRADE_MAKE) -j 1 finish
+	@$(GRADE_MAKE) -j 1 views
+	@$(T4_MAKE) -j 1 finish
+	@$(T4_MAKE) -j 1 views
 
-t4-layout:
-	@$(T4_MAKE) finish
-	@$(T4_MAKE) views
+signoff-lanes: signoff-release10 grade-t4-layouts
 
-signoff-layouts: release10-layout grade-layout t4-layout
-
+# Two lanes run side by side, each one job at a time, since three detailed
+# routes at once would need more memory than the machine has. Sign-off runs that record figures
+# never overlap: those of the second lane start after both lanes end.
 signoff:
 	@$(MAKE) --no-print-directory eco1-src t4-src
-	@$(MAKE) --no-print-directory -j 3 signoff-layouts
 	@status=0; \
-	$(MAKE) --no-print-directory check-eco1-frozen || status=1; \
-	$(MAKE) --no-print-directory check-views $(ECO1_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-lanes || status=1; \
 	$(MAKE) --no-print-directory 1ghz-check-views || status=1; \
 	$(MAKE) --no-print-directory 1ghz-floorplan-check-bad || status=1; \
 	$(MAKE) --no-print-directory 1ghz-frozen-bad || status=1; \
@@ -232,20 +244,12 @@ signoff:
 	$(MAKE) --no-print-directory t4-outline || status=1; \
 	$(MAKE) --no-print-directory t4-sources || status=1; \
 	$(MAKE) --no-print-directory t4-integration || status=1; \
-	$(MAKE) --no-print-directory -k clock-reports || status=1; \
-	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(BUILD)/eco1/finish || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(GRADE)/finish $(GRADE_ENV) || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(T4)/finish $(T4_ENV) || status=1; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/mdp_eco1.toml --out $(ECO1_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	signoff run $(T4_CONFIG) --out $(T4_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory ir || status=1; \
-	$(MAKE) --no-print-directory ir LAYOUT=$(BUILD)/eco1/finish SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory ir LAYOUT=$(GRADE)/finish SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) $(GRADE_ENV) || status=1; \
 	$(T4_MAKE) ir SIGNOFF_OUT=$(T4_SIGNOFF_OUT) || status=1; \
-	$(call own_scripts,$(BUILD)/finish) \
-	$(call own_scripts,$(BUILD)/eco1/finish,,--design $(ECO1_DESIGN)) \
 	$(call own_scripts,$(GRADE)/finish,--period-ns 1.0,--design designs/mdp_1ghz.json,GRADE_SETTINGS=flow/1ghz/settings.tcl) \
 	$(call own_scripts,$(T4)/finish,,--design $(T4_DESIGN),GRADE_SETTINGS=flow/t4/settings.tcl) \
 	exit $$status

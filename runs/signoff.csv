@@ -53,3 +53,21 @@ mdp_eco1,setup_slack_ns,0.076905
 mdp_eco1,synth_cells,28519
 mdp_eco1,timed_endpoints,49092
 mdp_eco1,wire_length_um,252799
+mdp_t4,bench_cycles,4000
+mdp_t4,bench_lookup_latency,4
+mdp_t4,bench_lookup_rate,2
+mdp_t4,bench_mbist_cycles,2561
+mdp_t4,bench_training_dropped,0
+mdp_t4,cell_area_um2,3738.57
+mdp_t4,core_area_um2,12211
+mdp_t4,die_area_um2,13241.7
+mdp_t4,excepted_endpoints,8
+mdp_t4,exceptions,16
+mdp_t4,hold_slack_ns,0.003355
+mdp_t4,max_delays_ns,0.5
+mdp_t4,period_ns,1.111
+mdp_t4,power_mw,38.0572
+mdp_t4,setup_slack_ns,0.076885
+mdp_t4,synth_cells,22488
+mdp_t4,timed_endpoints,37483
+mdp_t4,wire_length_um,200920
