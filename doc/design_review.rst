@@ -426,3 +426,195 @@ looser than those of the 900 MHz grade. The release run of release 1.2
        entries, which the patterns of release 1.1 do not match.
      - rebuilt checks of both configurations, which passed in the release
        run of commit d18aeb2 with views/ and views/1ghz/ in place
+
+Power recovery plan for the 1 GHz grade
+=======================================
+
+A plan to take power out of the 1 GHz grade was reviewed against the
+requirements, the plan, the SRAM wrapper, the clock gate, the clock tree
+script, the SRAM's Liberty model and the run records. It would have gated
+each macro clock with the macro's access, loaded the test bypass registers
+only in test mode, and cut hold buffers and clock tree, for at least 10%
+less power than release 1.2 (at most 52.0 mW). The plan was withdrawn on
+P1 and nothing was built. P2 to P4 are kept as facts for any later power
+work, and the power composition is stated in the integration notes (section
+Power).
+
+.. list-table:: Findings on the power recovery plan
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The own IR map puts 29.29 mW in the macros at 1.8 mW a macro and 1.25
+       times the workload, which is a mean access rate of 93%. Gating each
+       macro clock with its access therefore saves at most about 2.6 mW of
+       the 5.8 mW needed, and that saving rests on the SRAM model. The rest
+       would be 17% of the logic's 18 mW, and the plan named no means of
+       reaching it. The accesses cannot be cut either, since the bench fixes
+       every bank's enable cycle by cycle.
+     - serious
+     - The plan is withdrawn. The power composition of release 1.2 is
+       stated in the integration notes for the next power budget.
+     - none, nothing was built
+   * - P2
+     - Loading the bypass registers only in test mode (gate enable ``ce``
+       and ``test_mode``, test enable ``scan_en``) holds their gate's output
+       constant in func and mbist, so the scan inputs behind them have no
+       launching clock. An earlier form of the bypass failed in the same way
+       and was fixed by enabling its gate on ``ce`` alone (run record
+       Placement). A macro gate enabled by ``ce`` and not ``test_mode``
+       would also stop the macro clock in capture.
+     - serious
+     - The bypass gate stays enabled on ``ce``. A macro gate would be
+       enabled by ``ce`` or ``test_mode``.
+     - none, the plan was withdrawn
+   * - P3
+     - The clock tree script takes the clock root from the first macro's
+       ``clk`` net and hangs every macro on a copy of a tree buffer. Behind
+       a gate it finds no register leaves and stops, or bypasses the gate.
+       The macros are clocked one level ahead of the registers on purpose,
+       and the read paths rely on that.
+     - serious
+     - A gated macro clock would keep release 1.2's arrival at each macro
+       pin, in a step of its own outside the stamps of the earlier
+       releases.
+     - none, the plan was withdrawn
+   * - P4
+     - The clock gate maps to ``ICGx1``, which drives the 25 fF ``clk`` pin
+       of a macro with a slew of about 146 ps at TT and 290 ps at SS,
+       against the limit of 60 ps.
+     - serious
+     - A gate would be followed by a clock buffer of the tree's strength.
+     - none, the plan was withdrawn
+
+Release 1.3, the derivative with four tagged tables
+===================================================
+
+The plan of the derivative was reviewed against the requirements, the RTL
+package and units, the ECO patches, the bench and SRAM model, the shared
+sign-off configuration, the floorplan and check scripts, the MBIST
+simulation and the run records. The RTL follows ``NUM_TAGGED`` throughout,
+and the faults lay in the files around it. The history lengths (4, 13, 40
+and 128), the bumps, the pin counts per edge, the cell ceiling of 48,000
+and the stamps of releases 1.0 to 1.2 were worked through and found sound.
+
+.. list-table:: Findings on the derivative with four tagged tables
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - The bench's SRAM model has 14 banks, and the bench compares that
+       count with ``NUM_BANKS`` before every test, so at ten banks every
+       bench run fails, on the RTL and on both netlists. Sign-off took the
+       unpatched model from the shared configuration.
+     - serious
+     - The derivative's bench patch sets the bank count of the model's copy
+       to 10, and the derivative's configuration names that copy
+       (build/t4/src/tb/models/fakeram7_256x32.sv).
+     - ``signoff run signoff/mdp_t4.toml --only bench``: pass, all 12 runs (runs/t4.rst)
+   * - D2
+     - The TABLE_OFF cases of release 1.1 compare masks with seven-bit
+       literals and loop over seven tables. With five tables the T0-off
+       case fails, and the passes for tables 5 and 6 turn nothing off.
+     - serious
+     - The bench patch writes these masks ``NUM_TABLES`` bits wide and loops
+       over the tables that exist, turning each off once.
+     - ``+test=tableoff`` on the derivative's copy of the bench:
+       pass, 3,361 predictions compared. With only the bank count patched
+       it failed at cycle 336 on the T0-off case
+   * - D3
+     - signoff/mdp.common.toml, which every configuration includes, allowed
+       bits 173 to 175 of ``trn*_record`` as unread inputs and put the
+       supply sources at release 1.0's bumps. At four tables the unread
+       bits are 127 to 129, so the names match nothing and ``structure``
+       fails, and the sources lie off the derivative's die.
+     - serious
+     - signoff/mdp.common.toml keeps the part that does not depend on the
+       size. signoff/mdp.tables6.toml (releases 1.0 to 1.2) and
+       signoff/mdp.tables4.toml (release 1.3) hold the rest. The latter
+       allows bits 127 to 129, puts the sources at the derivative's bumps
+       and names the ten-bank model. ``make t4-sources`` compares its
+       sources with the bumps that the power grid stage placed.
+     - ``signoff run signoff/mdp_t4.toml``: structure and ir pass.
+       Releases 1.0 to 1.2 with the split files: structure, ir and macros
+       pass, sign-off drop 0.93%, 0.93% and 1.00% as before.
+       ``make t4-sources``: pass, and fails on one point moved by 10 nm
+   * - D4
+     - The MBIST simulation assumed seven tables by default and shared that
+       argument with the four-state simulation, so on the derivative it
+       looked for the macros of tables 5 and 6 and for bits 10 to 13 of a
+       ten-bit ``mbist_fail``.
+     - minor
+     - The MBIST simulation takes its banks from the macro instances of the
+       netlist.
+     - MBIST simulation on the final netlists: 10 macros on the
+       derivative and 14 on the other releases, 2,561 cycles on each, and a
+       netlist with two macros taken out fails
+   * - D5
+     - The bench checks the record layout at six and five tables only, so a
+       wrong offset at four tables would pass. The wrapper of the
+       integration trial is sized for six tables.
+     - risk
+     - The bench patch adds a layout check at four tables with the figures
+       of the interface description (``RECORD_W`` 162). The integration
+       trial of the derivative uses a wrapper of its widths.
+     - bench at four tables: pass, and an expected offset of 128 for the
+       alternate's confidence fails it. Integration trial on views/t4/:
+       pass at SS, TT and FF
+
+The review also noted that the plan left all the width beside the five
+pairs, about 33 um, to the west strip, while the channels can take at most
+about 23 um of it within the floorplan check's bounds. The derivative's
+floorplan splits that width between the west strip and an east strip
+(``east_strip_share`` 0.5 in flow/t4/settings.tcl), so that the macro row
+stands centred under the north and south edges, whose pins serve every
+table alike. The channels keep the 7.78 um derived from the largest
+table's logic, as in release 1.0. ``make t4-floorplan`` gives a west strip
+of 17.06 um and an east strip of 16.42 um.
+
+Two faults turned up in the derivative's own runs, outside the review.
+
+.. list-table:: Findings in the derivative's runs
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D6
+     - The aging test climbs eight loads through every tagged table and then
+       adds two violations a load, sized so that the 64th violation starts
+       a sweep at AGING 6. At four tagged tables the climb takes 32
+       violations, the total stops at 48 and the test fails on "the sweep
+       starts".
+     - serious
+     - The bench patch gives each load 8 - ``NUM_TAGGED`` further
+       violations, two at six tables and four at four, so the sweep starts
+       at the 64th at either size.
+     - ``+test=aging`` on the derivative's copy, and on release 1.1's
+       sources with the same hunk (48 useful counters lowered per sweep,
+       as with the locked bench)
+   * - D7
+     - The flow times ``scan_en`` against ``core_clk`` from a zero input
+       delay, which no sign-off mode does. In the first routed attempt,
+       setup repair at global route took 22 buffers out of the scan-enable
+       tree for that check, and one net of 168 scan-enable loads reached
+       0.82 ns of slew after routing (225 pins over the limit, electrical
+       fails).
+     - serious
+     - The derivative's flow constraints (constraints/t4/mdp_flow.sdc) drop
+       the setup check from ``scan_en``, and keep its hold check.
+     - second attempt: the largest scan-enable net has 20 loads, and
+       electrical passes (runs/t4.rst)

@@ -354,6 +354,23 @@ Both analyses hold every source point at the ideal supply. The drop in the
 package and the bumps is not in these figures and adds to them, so the
 chip's share of the limit must cover it.
 
+Power composition
+-----------------
+
+Release 1.2 takes 57.77 mW on the sign-off workload at 1 GHz (release run
+of commit d18aeb2). About 39.7 mW of it is in the fourteen macros, and
+almost all of that is the clock energy of the SRAM's Liberty model, about
+1.35 pJ on each edge of ``clk``, which the model charges whether ``ce_in``
+is high or not. The logic takes about 18 mW. The macro figures rest on the
+kit's SRAM model and are estimates.
+
+The own IR map of release 1.0 puts 29.29 mW in the macros at 1.8 mW a macro
+and 1.25 times the workload, which is a mean access rate of 93%. Gating
+each macro's clock with its access would therefore save at most about
+2.6 mW, and that saving rests on the SRAM model as well. No release gates
+the macro clocks (design review, section Power recovery plan for the 1 GHz
+grade).
+
 Clocks
 ======
 
@@ -825,6 +842,149 @@ do not apply to the grade.
      - 33 ps
    * - worst hold slack at the block's own registers
      - +1.6 ps (shift, FF)
+
+Derivative with four tagged tables
+==================================
+
+Release 1.3 is a derivative for a lower-cost core, with the function of
+release 1.1, TABLE_OFF included, and four tagged tables instead of six. It
+holds ten macros and has an outline of its own, so it does not fit the core
+tile of releases 1.1 and 1.2. Its cell name is ``mdp``, as in the other
+releases. The clocks, modes and port budgets are those of release 1.0, with
+``core_clk`` at 1.111 ns and ``test_clk`` at 10 ns. Inputs arrive within
+500 ps of the clock edge on ``lkp*`` and ``hist*`` and within 611 ps on
+``trn*``, and outputs on ``pred*`` are taken 556 ps after it. The
+conditions on the core, the reset and the test sequences of these notes
+apply to it unchanged.
+
+Views
+-----
+
+The abstract (``mdp.lef``) and the timing models (``mdp_func_ss.lib``,
+``mdp_func_tt.lib``, ``mdp_func_ff.lib``, ``mdp_shift_ss.lib``,
+``mdp_shift_tt.lib`` and ``mdp_shift_ff.lib``) are committed in views/t4/.
+The GDS, the netlist, the SPEF and the SDC of each mode and corner are
+built by ``make t4-views`` in build/t4/views from the derivative's final
+database.
+
+Ports
+-----
+
+The port names are those of release 1.1. Five ports and one register are
+narrower, as the interface description gives them for both sizes.
+
+.. list-table:: Widths that differ from release 1.1
+   :header-rows: 1
+
+   * - Port or register
+     - Release 1.1
+     - Release 1.3
+   * - ``pred0_record``, ``pred1_record``
+     - 208
+     - 162
+   * - ``trn0_record``, ``trn1_record``
+     - 208
+     - 162
+   * - ``mbist_fail``
+     - 14
+     - 10
+   * - TABLE_OFF (configuration register)
+     - 7 bits
+     - 5 bits
+
+Bits 129 to 127 of ``trn0_record`` and ``trn1_record`` hold the
+alternate's confidence, which no training update reads, so they are not
+read and have no load. Bank b of table Tj is flagged by ``mbist_fail`` bit
+2j+b, as in release 1.1.
+
+Outline and pins
+----------------
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 160.272 x 82.620 um, origin at the lower-left corner
+   * - core
+     - 155.952 x 78.300 um, from (2.160, 2.160) um
+   * - macros
+     - ten in one row from y = 19.440 to 61.440 um, bank 0 of each table
+       mirrored
+
+The signal pins lie on the same edges as in release 1.0. ``lkp*``,
+``hist*`` and ``pred*`` are on the north edge, ``trn*`` on the south edge,
+and the clocks, reset and test ports on the west edge. The east edge has no
+pins. The core must take each bit's position from the derivative's
+abstract.
+
+Bumps of the derivative
+-----------------------
+
+The die holds three columns and two rows of the 50 um array, centred on
+it, so each rail has three bumps. Each bump must land on the M9 straps of
+its net under it, as in release 1.0.
+
+.. list-table:: Bumps over the derivative, centres from the block's origin
+   :header-rows: 1
+
+   * - Row
+     - x = 30.136 um
+     - x = 80.136 um
+     - x = 130.136 um
+   * - y = 66.310 um
+     - VSS
+     - VDD
+     - VSS
+   * - y = 16.310 um
+     - VDD
+     - VSS
+     - VDD
+
+The package's array must have a site at (30.136 + 50i, 16.310 + 50j) um in
+the block's coordinates, which places the block's origin at (19.864,
+33.690) um from an array site, modulo 50 um in each axis. The site at
+(30.136, 16.310) um carries VDD. Since the array has an odd number of
+columns, the block placed in R180 or MX swaps VDD and VSS at every bump,
+and placed in MY it keeps them.
+
+Scan, timing and supply
+-----------------------
+
+The block has eight scan chains, cut and ordered as in release 1.0. After
+placement (``make t4-place``) chain 0 holds 564 flops and chains 1 to 7
+hold 565. The final netlist keeps these lengths. Chain 0, with an even number of
+flops, keeps the polarity from ``scan_in`` to ``scan_out``, and chains 1
+to 7 invert. The chains hold 4,519 flops, so a load or unload takes 565
+shifts. MBIST covers the ten macros, and ``mbist_done`` is high from cycle
+R+2,561, as in release 1.0.
+
+.. list-table:: Figures of the derivative (sign-off and own scripts on the working build of commit 96ebcf3)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - clock tree from the pin, shortest and longest, SS / TT / FF
+     - 232 and 305 ps / 174 and 230 ps / 140 and 186 ps
+   * - reference register arrival in func, SS / TT / FF
+     - 359.8 / 260.9 / 203.1 ps
+   * - power on the peak workload, in all and in the macros
+     - 38.06 mW, 25.55 mW
+   * - supply current per rail and mean per bump, at the peak and at 1.25 times the peak
+     - 54.4 and 18.1 mA, 68.0 and 22.7 mA (three bumps a rail)
+   * - static drop per rail at 1.25 times the peak, own IR map
+     - 7.30 mV (1.04%) on VDD, 6.52 mV (0.93%) on VSS
+   * - worst drop at a macro, own IR map
+     - 3.61 mV on VDD, 3.49 mV on VSS
+
+The integration trial (section Integration trial) is run on views/t4/
+with a wrapper of the derivative's widths (``make t4-integration``). It
+routes the wrapper with no violation, and every trialled port meets setup
+and hold at SS, TT and FF, the least margin being +38.7 ps of hold at
+``lkp0_pc[0]`` at FF.
+The other figures in these notes that name a run are those of release 1.1
+and do not apply to the derivative.
 
 Not established
 ===============

@@ -800,3 +800,104 @@ An RTL change for timing, if one is needed, goes into the grade's source
 only. It must keep the behaviour at the ports cycle for cycle and the
 latency of four cycles, and it must leave the stage-3 compare and select and
 the restore loop within one cycle each.
+
+Derivative with four tagged tables
+==================================
+
+Release 1.3 is a derivative of the block for a lower-cost core. Its
+function is that of release 1.1, TABLE_OFF included, with four tagged
+tables (T1 to T4, history lengths 4, 13, 40 and 128), so it holds ten
+macros in five pairs. It runs at 900 MHz with the clocks, modes and port
+budgets of release 1.0, under the same limits on timing, IR drop, SLVT
+share and layers. The record is 162 bits wide, TABLE_OFF has five bits
+and ``mbist_fail`` ten, and the interface description gives the widths at
+both sizes.
+
+The derivative is a new implementation, not an ECO. Its source is the RTL
+of release 1.1 with ``NUM_TAGGED`` set to 4 in a copy, and release 1.0's
+stages build it in ``build/t4`` with the settings of flow/t4/settings.tcl.
+It is signed off by its own configuration (``signoff/mdp_t4.toml``), with
+its own views in views/t4/.
+
+Size of the derivative
+----------------------
+
+The mapped netlist (``make t4-synth``) holds 22,498 cells, of which 4,521
+are flip-flops, 35 clock gates and 10 macros, in 6,427 um2 with 3,440 um2
+of macros. The plan estimated about 24,000 placed instances, and the cell
+ceiling of sign-off is twice that, 48,000. The routed block holds
+25,646 placed cells, fill and taps aside (runs/t4.rst).
+
+Outline of the derivative
+-------------------------
+
+The outline is derived as in section Floorplan, from the derivative's own
+netlist (``make t4-floorplan``). The synthesized area with scan flops is
+3,317 um2 of cells, and the ten macros cover 3,511 um2. At 56% utilization the core needs
+12,193 um2. Its height is the square root of half that area, rounded up to
+the row pair pitch of 0.54 um, which gives 78.300 um. Its width is the area
+over the height, rounded up to the placement grid of 0.432 um, which gives
+155.952 um. A margin of 2.16 um gives a die of 160.272 x 82.620 um
+(13,242 um2), and the utilization is 55.9%.
+
+The outline was frozen at the derivative's first full pass (runs/t4.rst),
+and the flow sets it as given. ``make t4-outline`` fails when the frozen
+core differs from the one that the floorplan derives from the netlist.
+Since the freeze, ``signoff/mdp_t4.toml`` holds a die-area goal of at most
+13,242 um2.
+
+Floorplan of the derivative
+---------------------------
+
+.. list-table:: Floorplan of the derivative
+   :header-rows: 1
+
+   * - Item
+     - Size
+     - Derivation
+   * - macro
+     - 8.36 x 42 um
+     - fakeram7_256x32
+   * - table channel
+     - 7.78 um
+     - two 2 um halos and the largest table's logic (75.2 um2) at 50%
+       density over the macro height, rounded up to the placement grid
+   * - pair
+     - 24.50 um
+     - two macros and a channel
+   * - five pairs
+     - 122.48 um
+     - T0 to T4
+   * - width beside the pairs
+     - 33.47 um
+     - the core width less five pairs
+   * - east strip
+     - 16.42 um
+     - half the width beside the pairs, rounded down to the placement grid
+   * - west strip
+     - 17.06 um
+     - the rest of the width beside the pairs
+   * - macro row
+     - y = 19.44 to 61.44 um
+     - one row across the middle; 17.28 um south band, 19.02 um north band
+
+The ten macros stand in one row, five pairs from T0 in the west to T4 in
+the east, with bank 0 of each table mirrored and neighbouring pairs back to
+back, as in release 1.0. The bands and the west strip hold the same logic
+as there.
+
+The channels keep the width derived from the largest table's logic, as in
+release 1.0. A wider channel would lengthen the row, and with it the wire
+from the farthest bank to the select logic, which lies on the stage-3 read
+path. The width beside the pairs is therefore split between the west strip
+and an east strip (``east_strip_share`` 0.5), so that the row stands
+centred under the north and south edges, whose pins serve every table
+alike. The row's centre lies 0.32 um east of the die's. The west strip
+keeps the clock mux, the reset synchronizer and the test logic beside the
+west pins.
+
+The pins lie on the edges of release 1.0 (section Floorplan, table Pin
+edges). The die holds three columns and two rows of bumps on the 50 um
+array, the first at (30.14, 16.31) um from the die's origin, so each rail
+has three bumps. The grid layers and straps are those of section Power
+grid.

@@ -366,3 +366,41 @@ Not covered
 * No netlist of release 1.1 was simulated for these results, which are on
   the RTL only. The bench runs on the ECO's netlists in the ``gatesim``
   check of the ECO's own sign-off, outside ``make function-eco1``.
+
+Release 1.3
+===========
+
+The derivative with four tagged tables runs release 1.1's model and
+testbench on its own RTL. Both import the package, so ``NUM_TAGGED`` = 4
+sizes them, and t4/tb.patch changes only what the table count forces. Its
+preamble gives each hunk's reason.
+
+* The macro model's copy logs ten banks, since the bench checks the count
+  against ``NUM_BANKS`` before every run.
+* The TABLE_OFF cases build their masks ``NUM_TABLES`` bits wide, and every
+  table that exists is turned off at least once.
+* The aging test gives each load 8 - ``NUM_TAGGED`` further violations, so
+  the 64th violation starts a sweep at either size.
+* A record-layout check at four tagged tables joins those at six and five,
+  with ``RECORD_W`` 162 and every field offset of the interface
+  description (section Record).
+
+.. list-table:: Derivative bench results (signoff/mdp_t4.toml, working build of commit 96ebcf3)
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - bench, 12 runs on the RTL
+     - pass; lookup rate 2.0, latency 4 cycles, MBIST 2,561 cycles
+   * - gatesim, synthesized and final netlists
+     - pass, 24 of 24 items
+   * - coverage
+     - 100% of lines (358) and branches (202)
+   * - mutants
+     - 29 of 30 caught, 20 of 20 in control logic
+
+The surviving mutant is mutant 8 of the default draw, the one that survives
+for release 1.1 (section Not covered, the clock gates under ``scan_en``).
+The hunks were also applied to release 1.1's sources in a scratch copy,
+where the table-off and aging runs gave the same counts as the locked
+bench, so the patch weakens neither at six tables.

@@ -308,6 +308,24 @@ runs that decided something follow the table.
      - 0
      - 1.2: 4,738.6
      - releases 1.0 and 1.1 byte-equal to the released databases, 200 min
+   * - derivative with four tagged tables, attempt 1, the flow of commit 1685984 without constraints/t4 (routed)
+     - SIGNOFF FAIL mdp_t4 on electrical alone: 225 scan-enable pins over the slew limit, worst 0.82 ns
+     - 1.3: +98.3
+     - 0
+     - 1.3: +3.1
+     - 0
+     - 0
+     - 1.3: 3,726.4
+     - 1.3: 25,684
+   * - derivative, attempt 2, no flow setup check from scan_en, commit 96ebcf3 (routed)
+     - SIGNOFF PASS mdp_t4 (29 passed); every own script passes
+     - 1.3: +76.9 / +76.9
+     - 0
+     - 1.3: +3.4
+     - 0
+     - 0
+     - 1.3: 3,738.6
+     - 1.3: 25,646
 
 Records
 =======
@@ -328,3 +346,4 @@ Records
    integration
    eco1
    1ghz
+   t4

@@ -3,53 +3,84 @@
 The store-distance memory dependence predictor of one core of a 64-core
 server processor, in ASAP7. For each of up to two loads per cycle it
 predicts how far back in the 128-entry store queue the producing store
-lies, from an untagged base table and six tagged tables indexed by folded
+lies, from an untagged base table and tagged tables indexed by folded
 branch history, and it learns from ordering violations and commit
-confirmations. Fourteen 256x32 macros hold the tables. The block has its own
-power grid to M9, eight scan chains, clock gating and a March C- memory test.
-It comes in two speed grades with one function, outline and set of pins:
-900 MHz (releases 1.0 and 1.1) and 1 GHz (release 1.2).
+confirmations. Two 256x32 macros hold each table. The block has its own
+power grid to M9, eight scan chains, clock gating and a March C- memory
+test. It comes in two sizes and two speed grades: six tagged tables and
+fourteen macros at 900 MHz (releases 1.0 and 1.1) and at 1 GHz (release
+1.2) in one outline, and four tagged tables and ten macros at 900 MHz in an
+outline of its own (release 1.3).
 
-![Release 1.2 layout, M3 and M4](runs/layout_1ghz.png)
+![Release 1.3 layout, M3 and M4](runs/layout_t4.png)
 
 ## Targets and results
 
-Figures of all three releases come from the release run of release 1.2:
+Figures of releases 1.0 to 1.2 come from the release run of release 1.2:
 `make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
 SIGNOFF_FLAGS=--record` in a fresh clone of commit d18aeb2 with an empty
 build folder and an empty HOME, which rebuilt releases 1.0 and 1.1 byte for
 byte, built the 1 GHz grade and ran all three configurations and the
-project's own scripts (runs/1ghz.rst, section Release run). Release 1.1's
-own release run (a clean clone of commit e9e2867, runs/eco1.rst) gave the
-same figures for releases 1.0 and 1.1, with one check fewer passed in each,
-since no locked limits lay beside that clone.
+project's own scripts (runs/1ghz.rst, section Release run). Figures of
+release 1.3 come from `signoff run signoff/mdp_t4.toml --record` and the
+project's own scripts on the working build of commit 96ebcf3 (runs/t4.rst).
 
-| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Run |
-|---|---|---|---|---|---|
-| core_clk | 1.111 ns (1.0, 1.1), 1.000 ns (1.2) | 1.111 ns | 1.111 ns | 1.000 ns | sign-off |
-| setup at SS, 0.63 V, 100 C | slack >= 0 | +77.5 ps in func, mbist and capture; +441 ps in shift | +76.9 ps; +441 ps in shift | +66.0 ps in func and capture, +70.8 ps in mbist, +448 ps in shift | sign-off |
-| hold at SS, TT and FF | slack >= 0 | +3.0 ps (FF) | +2.8 ps (FF) | +1.6 ps (FF, shift); +3.0 ps in func | sign-off |
-| uncertainty, OCV, port budgets | 33/8 ps, 5%; lkp and hist 45%, trn 55%, pred 50% of the cycle | 500/611/556 ps, sdc check passes | as 1.0 | 450/550/500 ps, sdc check passes | sign-off |
-| lookups accepted | 2 per cycle | 2.0 | 2.0 | 2.0 | bench `test=workload` |
-| prediction latency | at most 6 cycles | 4 | 4 | 4 | bench `test=workload` |
-| TABLE_OFF (from 1.1) | interface description, Table disable | n/a | every bench run passes on the patched RTL and the ECO's netlist | release 1.1's bench unchanged passes on the grade's RTL and netlist | bench, gatesim |
-| equivalence | netlist equal to the RTL | equiv and rtl pass | 6 of 6 on the placed patch and the routed ECO | 6 of 6 | sign-off |
-| ECO goals (1.1) | setup within 10 ps of 1.0; at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | n/a | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open) | n/a | `signoff run signoff/mdp_eco1.toml` |
-| pins and outline (1.2) | release 1.1's ports, pin shapes, pin order and outline | n/a | n/a | frozen check passes; floorplan, macros and grid equal to 1.1's (52,731 items) | sign-off, `make 1ghz-floorplan-check` |
-| scan | eight chains within one flop | 730 or 731 flops | 731 or 732 | 731 or 732 | scripts/scan_shift_sim.py |
-| SLVT share | at most 25% of instances | 12.1% of 31,861 | 12.2% of 32,054 | 10.6% of 33,054 | scripts/vt_share.py |
-| outline | die of 17,532 um2 at most | 184.464 x 95.040 um, 17,531 um2 | the same | the same | sign-off goal, scripts/check_floorplan.tcl |
-| utilization of the core | about 56% at the floorplan | 55.9% at the floorplan, 59.1% routed | 59.2% routed | 56.0% at the floorplan, 59.7% routed | floorplan stage, scripts/check_floorplan.tcl |
-| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | the same | the same | sign-off routing |
-| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD, 0.90% VSS; sign-off 0.93% | the same | own map 1.03% VDD, 0.97% VSS at 2.0 mW an SRAM; sign-off 1.00% | flow/ir_map.py, sign-off ir |
-| clock-pin slew | at most 60 ps | 35.1 ps at SS | 53.1 ps at SS | 53.5 ps at SS | `make clock-reports` |
-| DRC and LVS | no error beyond a stock block's | clean, router markers 0 | clean | clean | sign-off |
-| MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own | the same | the same at 1 GHz | scripts/mbist_sim.py |
-| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | the same | the same | sign-off |
-| coverage | 90% lines and branches | 100% and 100% | the same | the same | sign-off |
-| cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | sign-off |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | sign-off, release run of d18aeb2 |
-| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | `make views`, `make 1ghz-views` |
+| Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
+|---|---|---|---|---|---|---|
+| size | 4 to 6 tagged tables | 6 tables, 14 macros | the same | the same | 4 tables, 10 macros | design |
+| core_clk | 1.111 ns (1.0, 1.1, 1.3), 1.000 ns (1.2) | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | sign-off |
+| setup at SS, 0.63 V, 100 C | slack >= 0 | +77.5 ps in func, mbist and capture; +441 ps in shift | +76.9 ps; +441 ps in shift | +66.0 ps in func and capture, +70.8 ps in mbist, +448 ps in shift | +76.9 ps in func, mbist and capture; +447 ps in shift | sign-off |
+| hold at SS, TT and FF | slack >= 0 | +3.0 ps (FF) | +2.8 ps (FF) | +1.6 ps (FF, shift); +3.0 ps in func | +3.4 ps (FF) | sign-off |
+| uncertainty, OCV, port budgets | 33/8 ps, 5%; lkp and hist 45%, trn 55%, pred 50% of the cycle | 500/611/556 ps, sdc check passes | as 1.0 | 450/550/500 ps, sdc check passes | as 1.0 | sign-off |
+| lookups accepted | 2 per cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` |
+| prediction latency | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=workload` |
+| TABLE_OFF (from 1.1) | interface description, Table disable | n/a | every bench run passes on the patched RTL and the ECO's netlist | release 1.1's bench unchanged passes on the grade's RTL and netlist | release 1.1's bench with t4/tb.patch passes on the RTL and netlists | bench, gatesim |
+| equivalence | netlist equal to the RTL | equiv and rtl pass | 6 of 6 on the placed patch and the routed ECO | 6 of 6 | 6 of 6 | sign-off |
+| ECO goals (1.1) | setup within 10 ps of 1.0; at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | n/a | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open) | n/a | n/a | `signoff run signoff/mdp_eco1.toml` |
+| pins and outline (1.2) | release 1.1's ports, pin shapes, pin order and outline | n/a | n/a | frozen check passes; floorplan, macros and grid equal to 1.1's (52,731 items) | n/a | sign-off, `make 1ghz-floorplan-check` |
+| scan | eight chains within one flop | 730 or 731 flops | 731 or 732 | 731 or 732 | 564 or 565 | scripts/scan_shift_sim.py |
+| SLVT share | at most 25% of instances | 12.1% of 31,861 | 12.2% of 32,054 | 10.6% of 33,054 | 12.4% of 25,656 | scripts/vt_share.py |
+| outline | die of 17,532 um2 at most (1.0 to 1.2), 13,242 um2 at most (1.3) | 184.464 x 95.040 um, 17,531 um2 | the same | the same | 160.272 x 82.620 um, 13,242 um2 | sign-off goal, scripts/check_floorplan.tcl |
+| utilization of the core | about 56% at the floorplan | 55.9% at the floorplan, 59.1% routed | 59.2% routed | 56.0% at the floorplan, 59.7% routed | 55.9% at the floorplan, 60.1% routed | floorplan stage, scripts/check_floorplan.tcl |
+| routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | the same | the same | the same | sign-off routing |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD, 0.90% VSS; sign-off 0.93% | the same | own map 1.03% VDD, 0.97% VSS at 2.0 mW an SRAM; sign-off 1.00% | own map 1.04% VDD, 0.93% VSS, three bumps a rail; sign-off 0.97% | flow/ir_map.py, sign-off ir |
+| clock-pin slew | at most 60 ps | 35.1 ps at SS | 53.1 ps at SS | 53.5 ps at SS | 43.6 ps at SS | `make clock-reports` |
+| DRC and LVS | no error beyond a stock block's | clean, router markers 0 | clean | clean | clean | sign-off |
+| MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own | the same | the same at 1 GHz | the same over 10 macros | scripts/mbist_sim.py |
+| mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | the same | the same | the same | sign-off |
+| coverage | 90% lines and branches | 100% and 100% | the same | the same | the same | sign-off |
+| cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | 3,738.6 um2, 200,920 um, 38.06 mW | sign-off |
+| placed cells | 68,000 at most (1.0 to 1.2), 48,000 (1.3) | 31,861 | 32,054 | 33,054 | 25,646 | sign-off size, scripts/vt_share.py |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | SIGNOFF PASS, 29 passed | sign-off |
+| hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | views/t4/ | `make views`, `make 1ghz-views`, `make t4-views` |
+
+## Release 1.3
+
+Release 1.3 is a derivative of the block for a lower-cost core: release
+1.1's function, TABLE_OFF included, with four tagged tables (history
+lengths 4, 13, 40 and 128) and ten macros in five pairs, at 900 MHz with
+release 1.0's constraints (doc/spec.rst, section Derivative with four
+tagged tables). It is a new implementation, built in build/t4 by release
+1.0's stages from release 1.1's sources with t4/rtl.patch (`NUM_TAGGED` 4)
+and t4/tb.patch (the bench's changes that the table count forces, each
+with its reason), with the derivative's design file (designs/mdp_t4.json),
+settings (flow/t4/settings.tcl) and flow constraints (constraints/t4/). The
+outline is derived from the derivative's synthesized area with scan at 56%
+(`make t4-outline`): a core of 155.952 x 78.300 um in a die of 160.272 x
+82.620 um, with the 33.47 um left beside the five pairs split between the
+west strip and an east strip so that the row stands centred. The shared
+sign-off settings are split by table count (signoff/mdp.common.toml,
+mdp.tables6.toml, mdp.tables4.toml), and the project's own scripts take
+their table and bank counts from the netlist.
+
+The first routed attempt failed sign-off on slew alone: setup repair at
+global route had worked on the flow's setup check from `scan_en`, which no
+sign-off mode makes, and merged scan-enable nets into one of 168 loads at
+0.82 ns of slew. The derivative's flow constraints drop that check. The
+second attempt needed no SLVT swap after routing, and `signoff run
+signoff/mdp_t4.toml` on the working build of commit 96ebcf3 ended SIGNOFF
+PASS with 29 checks passed, every own script passing on its layout
+(runs/t4.rst).
 
 ## Release 1.2
 
@@ -134,6 +165,14 @@ as it was signed off, views and records included. The outline is a die of 184.46
 
 ## Open items
 
+- The derivative's placed timing by class was read at placement only, with
+  ideal clocks. Its worst placed path (+39.9 ps, the training
+  configuration to a table's sweep state) crosses from the south band to a
+  channel, and the tree took it to +5.4 ps before global route repaired it.
+- The derivative's flow drops the setup check from `scan_en` (runs/t4.rst,
+  review row D7). Sign-off still times `scan_en` in every mode as before.
+- The derivative's bench patch changes the aging test's count of
+  violations, which the review did not foresee (review row D6).
 - The grade's hold slack is +1.6 ps in shift at FF, the least of the three
   releases, and no timing of the grade inside the core was run.
 - Release 1.1 misses its signal wire goal: 2.528e5 um against at most
@@ -184,36 +223,45 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs `signoff run --only lock,design,bench,coverage,mutants` on both
-900 MHz configurations (signoff/mdp.toml for release 1.0 and
-signoff/mdp_eco1.toml for the ECO's patched sources), `--only lock,design`
-on the grade's (signoff/mdp_1ghz.toml), the flow through placement (which stops on
-an unconstrained endpoint, a constraint that matches nothing, an illegal
-macro or an open supply pin), the floorplan check and its planted faults,
-and `signoff run --early` on the placed database.
+900 MHz configurations of six tagged tables (signoff/mdp.toml for release
+1.0 and signoff/mdp_eco1.toml for the ECO's patched sources), `--only
+lock,design` on the grade's (signoff/mdp_1ghz.toml), `--only
+lock,design,bench` on the derivative's (signoff/mdp_t4.toml) with its
+outline, supply and floorplan checks and its flow through placement, the
+flow of release 1.0 through placement (which stops on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an open
+supply pin), the floorplan check and its planted faults, and `signoff run
+--early` on the placed database.
 
-`make signoff` rebuilds release 1.0 to the GDS, then the ECO of release
-1.1 on its database, then the 1 GHz grade, builds and checks the views of
-the ECO's and the grade's layouts, runs the grade's failing cases, and runs
-the whole sign-off of the three configurations with the project's own
-scripts on the three final netlists and layouts. The stages of release 1.0 are
-`make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` and
-`finish`; those of the ECO are `eco1-src` (the patches of eco/ applied to a
-copy), `eco1-synth`, `eco1-patch` (the directed patch), `eco1-proof` (equiv and rtl on the placed patch), `eco1` (the route of what changed), `eco1-timing` (threshold
-swaps on the extracted routed ECO) and `eco1-finish`, with
-`eco1-frozen` to write the configuration's [frozen] exceptions from the ECO's
-cell lists. Other targets are `gds`, `clock-reports` and `ir` (with
-`LAYOUT=build/eco1/finish` for the ECO), `views` (with `VIEW_SRC`),
-`check-views`, `check-views-bad`, `integration` and `integration-bad`,
-`pin-table` and `picture` (with `PICTURE_GDS` and `PICTURE`). The grade's
-stages are `make 1ghz-synth`, `1ghz-floorplan`, `1ghz-pdn`, `1ghz-place`,
-`1ghz-cts`, `1ghz-grt`, `1ghz-route`, `1ghz-eco` and `1ghz-finish`, which
-run release 1.0's stages in build/1ghz with the grade's files, with
-`1ghz-floorplan-check`, `1ghz-classes` (placed timing by class),
-`1ghz-views`, `1ghz-check-views` and the failing cases
-`1ghz-floorplan-check-bad` and `1ghz-frozen-bad`. Every stage saves a database under `build/` and
-reruns only when the content of its inputs changes. `THREADS` (default 4)
-`ROUTE_THREADS` (default 8) and `ECO1_ROUTE_THREADS` (default 12, the
-ECO's detailed route) pin the thread counts.
+`make signoff` rebuilds every release from the committed files and signs
+them off. It makes the patched sources first, then runs two lanes side by
+side: release 1.0 to the GDS, the ECO of release 1.1 on its database, the
+ECO's views, their checks and the sign-off of both configurations; and the
+1 GHz grade, then the derivative, each to the GDS and views. The grade's
+and the derivative's checks, failing cases, sign-off runs and the
+project's own scripts follow. The stages of release 1.0 are `make synth`,
+`floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco` and `finish`;
+those of the ECO are `eco1-src` (the patches of eco/ applied to a copy),
+`eco1-synth`, `eco1-patch` (the directed patch), `eco1-proof` (equiv and
+rtl on the placed patch), `eco1` (the route of what changed),
+`eco1-timing` (threshold swaps on the extracted routed ECO) and
+`eco1-finish`, with `eco1-frozen` to write the configuration's [frozen]
+exceptions from the ECO's cell lists. Other targets are `gds`,
+`clock-reports` and `ir` (with `LAYOUT=build/eco1/finish` for the ECO),
+`views` (with `VIEW_SRC`), `check-views`, `check-views-bad`, `integration`
+and `integration-bad`, `pin-table` and `picture` (with `PICTURE_GDS` and
+`PICTURE`). The grade's stages are `make 1ghz-synth`, `1ghz-floorplan`,
+`1ghz-pdn`, `1ghz-place`, `1ghz-cts`, `1ghz-grt`, `1ghz-route`, `1ghz-eco`
+and `1ghz-finish`, which run release 1.0's stages in build/1ghz with the
+grade's files, with `1ghz-floorplan-check`, `1ghz-classes` (placed timing
+by class), `1ghz-views`, `1ghz-check-views` and the failing cases
+`1ghz-floorplan-check-bad` and `1ghz-frozen-bad`. The derivative's are
+`make t4-src`, `t4-synth`, `t4-floorplan` to `t4-finish` in build/t4, with
+`t4-outline`, `t4-sources`, `t4-classes`, `t4-views`, `t4-check-views`,
+`t4-integration`, `t4-function` and `t4-ci`. Every stage saves a database
+under `build/` and reruns only when the content of its inputs changes.
+`THREADS` (default 4) `ROUTE_THREADS` (default 8) and `ECO1_ROUTE_THREADS`
+(default 12, the ECO's detailed route) pin the thread counts.
 
 ## Tools
 
@@ -229,14 +277,15 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. The flow uses the platf
 | rtl/ | SystemVerilog RTL, one module per file |
 | model/ | cycle-accurate reference model |
 | tb/ | self-checking testbench and the plain-write macro model |
-| constraints/ | SDC by mode; constraints/1ghz/ for the 1 GHz grade |
+| constraints/ | SDC by mode; constraints/1ghz/ for the 1 GHz grade, constraints/t4/ for the derivative |
 | flow/ | Tcl flow for Yosys and OpenROAD, one file per stage |
 | scripts/ | the project's own checks and the layout picture |
 | signoff/ | sign-off configuration, locked limits and the pending list |
-| views/ | hand-off abstract and timing models, generated by `make views`; views/1ghz/ for the grade |
+| views/ | hand-off abstract and timing models, generated by `make views`; views/1ghz/ for the grade, views/t4/ for the derivative |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | run table and records |
 | tests/cases/ | bad inputs that the project's checks must reject |
 | eco/ | the RTL, model and testbench changes of release 1.1, as patches |
-| designs/ | design descriptions of the ECO's patched sources and of the 1 GHz grade |
+| designs/ | design descriptions of the ECO's patched sources, the 1 GHz grade and the derivative |
+| t4/ | the derivative's RTL and testbench changes, as patches on release 1.1's sources |
 | integration/ | the integration trial, a wrapper level that reads only the views |
