@@ -326,6 +326,15 @@ runs that decided something follow the table.
      - 0
      - 1.3: 3,738.6
      - 1.3: 25,646
+   * - release run of release 1.3, make signoff in a fresh clone of commit 96ebcf3 (routed)
+     - SIGNOFF PASS mdp (28 passed); SIGNOFF OPEN mdp_eco1 (29 passed, wire goal); SIGNOFF PASS mdp_1ghz (30 passed); SIGNOFF PASS mdp_t4 (29 passed, 30 with --release); every own script passes on the four layouts
+     - 1.3: +76.9 / +76.9
+     - 0
+     - 1.3: +3.4
+     - 0
+     - 0
+     - 1.3: 3,738.6
+     - releases 1.0 and 1.1 byte-equal to the released databases, 1.2 and 1.3 to the working build's; a second make signoff on the same build after the first's top recipe was killed
 
 Records
 =======

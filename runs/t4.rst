@@ -221,5 +221,49 @@ Not run or not checked
 
 The class report was made at placement only, with ideal clocks. The IR
 map and the own scripts above ran on the working build with the commands
-of the Makefile's sign-off target, not through ``make signoff``. The timing
+of the Makefile's sign-off target. The release run below ran them through
+``make signoff``, with the same results. The timing
 views were not read by any level above the integration trial.
+
+Release run
+===========
+
+``make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
+SIGNOFF_FLAGS=--record`` ran in a fresh clone of commit 96ebcf3 beside the
+locked limits, with an empty build folder and an empty HOME, from 01:48.
+Two minutes in, a ``pkill -f`` aimed at a command in the working build
+matched the text of the target's own recipe and ended its top shell. The
+two lanes ran on to their end regardless (about 04:05). They built releases 1.0,
+1.1 and 1.2 and the derivative with their views, and ran release 1.0's and
+1.1's checks, sign-off runs and own scripts. The steps after the lanes did
+not run. A second ``make signoff`` with the same command on the same build
+folder (04:12 to 05:31) rebuilt nothing and ran the whole target again,
+with exit 0.
+
+.. list-table:: Release run
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - release 1.0 final.odb
+     - byte-equal to the released database
+   * - release 1.1 final.odb
+     - byte-equal to the released database
+   * - release 1.2 final.odb
+     - byte-equal to the working build's and to release 1.2's release run
+   * - derivative final.odb, views/t4/ abstract and Liberty
+     - byte-equal to the working build's and to the committed views
+   * - mdp
+     - SIGNOFF PASS, 28 passed
+   * - mdp_eco1
+     - SIGNOFF OPEN, 29 passed, its wire goal open
+   * - mdp_1ghz
+     - SIGNOFF PASS, 30 passed
+   * - mdp_t4
+     - SIGNOFF PASS, 29 passed; figures equal to the working build's
+   * - ``signoff run signoff/mdp_t4.toml --release`` on that build
+     - SIGNOFF PASS, 30 passed, the record compared
+   * - own scripts, four layouts
+     - all pass; derivative: chains of 564 and 565, MBIST 10 macros in 2,561 cycles, four-state, SLVT 12.4%, floorplan clean, IR map 1.04% and 0.93%, clock-pin slew 43.6 ps
+   * - recorded figures
+     - runs/signoff.csv unchanged by ``--record``

@@ -16,14 +16,16 @@ outline of its own (release 1.3).
 
 ## Targets and results
 
-Figures of releases 1.0 to 1.2 come from the release run of release 1.2:
+Figures of all four releases come from the release run of release 1.3:
 `make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` in a fresh clone of commit d18aeb2 with an empty
-build folder and an empty HOME, which rebuilt releases 1.0 and 1.1 byte for
-byte, built the 1 GHz grade and ran all three configurations and the
-project's own scripts (runs/1ghz.rst, section Release run). Figures of
-release 1.3 come from `signoff run signoff/mdp_t4.toml --record` and the
-project's own scripts on the working build of commit 96ebcf3 (runs/t4.rst).
+SIGNOFF_FLAGS=--record` in a fresh clone of commit 96ebcf3 with an empty
+build folder and an empty HOME (runs/t4.rst, section Release run). It
+rebuilt releases 1.0 and 1.1 byte for byte equal to the released databases,
+and release 1.2 and the derivative byte for byte equal to the working
+build's, and ran all four configurations and the project's own scripts.
+Its recorded figures left runs/signoff.csv unchanged, so they equal those
+of release 1.2's release run for releases 1.0 to 1.2 and those of the
+working build for release 1.3.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|---|---|
@@ -51,7 +53,7 @@ project's own scripts on the working build of commit 96ebcf3 (runs/t4.rst).
 | coverage | 90% lines and branches | 100% and 100% | the same | the same | the same | sign-off |
 | cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | 3,738.6 um2, 200,920 um, 38.06 mW | sign-off |
 | placed cells | 68,000 at most (1.0 to 1.2), 48,000 (1.3) | 31,861 | 32,054 | 33,054 | 25,646 | sign-off size, scripts/vt_share.py |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | SIGNOFF PASS, 29 passed | sign-off |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed (release 1.2's release run) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | sign-off, release run of 96ebcf3 |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | views/t4/ | `make views`, `make 1ghz-views`, `make t4-views` |
 
 ## Release 1.3
@@ -79,8 +81,12 @@ sign-off mode makes, and merged scan-enable nets into one of 168 loads at
 0.82 ns of slew. The derivative's flow constraints drop that check. The
 second attempt needed no SLVT swap after routing, and `signoff run
 signoff/mdp_t4.toml` on the working build of commit 96ebcf3 ended SIGNOFF
-PASS with 29 checks passed, every own script passing on its layout
-(runs/t4.rst).
+PASS with 29 checks passed, every own script passing on its layout. The
+release run of that commit rebuilt all four releases and ended mdp PASS,
+mdp_eco1 OPEN on its listed wire goal alone, mdp_1ghz PASS and mdp_t4
+PASS, with every own script passing on the four layouts, and `signoff run
+signoff/mdp_t4.toml --release` on its build ended SIGNOFF PASS with 30
+checks passed (runs/t4.rst). Release 1.3 is signed off.
 
 ## Release 1.2
 
