@@ -143,7 +143,7 @@ Training and configuration enter on the south edge, from the load-store unit.
      - in
      - ``RECORD_W``
      - the prediction's record; for configuration, bits 3:0 are the register
-       address and bits 19:4 the data
+       address and bits 19:4 the data; the other bits are ignored
 
 Clocks, reset and test enter and leave on the west edge.
 
@@ -528,7 +528,10 @@ Where requests meet
        table; records from before the CLEAR carry the old epoch and are
        dropped
    * - a full queue
-     - the message is dropped; with one free entry, lane 0's message enters
+     - the message is dropped; with twelve messages queued at the start of the
+       cycle one entry is free, and lane 0's message enters (release 1.0: its
+       queue holds at most eleven, and with eleven queued only lane 0's
+       message enters)
    * - a restore and branches or a checkpoint in the same cycle
      - the branches and the checkpoint are ignored
    * - a checkpoint or restore and a lookup in the same cycle

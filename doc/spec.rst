@@ -363,9 +363,11 @@ these holds:
   stored field (under the update rules below);
 * the queue has no free entry for it.
 
-The queue's free entries are counted as at the start of the cycle, before the
-messages that leave it in the same cycle. When one entry is free and both
-lanes offer a message, lane 0's enters. A message that another rule drops
+The queue's free entries are counted at the start of the cycle, with the
+entry of the oldest message free, since it always leaves in stage 2. When one
+entry is free and both lanes offer a message, lane 0's enters. Release 1.0
+counts its free entries before the messages that leave in the same cycle, so
+its queue holds at most eleven messages. A message that another rule drops
 takes no entry.
 
 Update rules
@@ -427,7 +429,7 @@ Queue and writes
 ----------------
 
 The queue holds twelve messages in order of arrival, lane 0 before lane 1 in
-one cycle. In stage 2 the oldest message always leaves. The next message
+one cycle (eleven in release 1.0, section Filter). In stage 2 the oldest message always leaves. The next message
 leaves with it when none of the banks that it writes is one that the oldest
 writes, and otherwise waits at the head for the next cycle. A message writes
 at most two banks: the provider's and the allocated table's. Writes are
@@ -455,7 +457,7 @@ The training unit counts the violations that enter the queue. In a cycle in
 which at least one violation enters and the count, with the violations of
 that cycle, reaches or passes 2^k (k from configuration register AGING), the
 count returns to zero and every tagged bank whose sweep is stopped
-starts one, so that its first read can come in the next cycle. A bank is
+at the start of that cycle starts one, so that its first read can come in the next cycle. A bank is
 idle in a cycle in which neither MBIST, the clear, a training write nor a
 lookup lane requests it. Each tagged bank's sweep is a small state machine
 with a word pointer that starts at zero.
@@ -498,7 +500,8 @@ TABLE_OFF as it is. A clear that starts in cycle s writes word w in cycle
 s+1+w (after reset, word w is written in the w-th cycle after the internal
 reset falls, counting that first cycle as zero). When a clear starts, the
 queue is emptied, the writes computed in that cycle are cancelled, every
-aging sweep stops, and messages are dropped until the clear ends. Lookups
+aging sweep stops, and messages are dropped until the clear ends. The aging
+unit's violation count is kept. Lookups
 whose stage 2 falls in a clear cycle lose every bank and get no prediction.
 A CLEAR command also inverts the one-bit epoch, so that messages carrying
 records from before the clear are dropped. A CLEAR command during a clear
@@ -523,7 +526,9 @@ after the internal reset falls while ``mbist_en`` is high, and
 ``mbist_done`` rises when the last read has been compared, within 2,600
 cycles. While ``mbist_en`` is high, MBIST owns every bank, lookups get no
 prediction, training and configuration packets are dropped and no clear
-runs. ``mbist_en`` changes only while ``core_rst_n`` is asserted, and the
+runs. The clear that the reset started waits at word zero and runs once
+``mbist_en`` falls, so a lookup whose stage 2 falls between that and the next
+internal reset misses every table. ``mbist_en`` changes only while ``core_rst_n`` is asserted, and the
 tester resets the block after reading the flags, which clears the tables.
 TABLE_OFF has no effect on the test. It is zero throughout, since the test
 starts from a reset, and software sets it after the exit reset for a table

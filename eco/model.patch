@@ -159,7 +159,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
            default: ;
          endcase
        end
-@@ -755,8 +791,11 @@
+@@ -755,12 +791,16 @@
        offer[n] = train_valid_s0[n] && train_kind_s0[n] != KIND_CONFIG
                   && !clear_run && !clear_start && !mbist_en
                   && train_record_s0[n][R_EPOCH] == epoch
@@ -171,8 +171,15 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
 +      lane_allocation[n] = allocation_choice(train_kind_s0[n], lane_record[n], table_off);
      end
  
-     // free entries as at the start of the cycle
-@@ -780,9 +819,9 @@
+-    // free entries as at the start of the cycle
+-    free = QUEUE_DEPTH - queue_count;
++    // free entries at the start of the cycle, the oldest's among them, since
++    // it always leaves in stage 2
++    free = QUEUE_DEPTH - queue_count + (queue_count >= 1 ? 1 : 0);
+     enter[0] = offer[0] && free >= 1;
+     enter[1] = offer[1] && free >= (enter[0] ? 2 : 1);
+ 
+@@ -780,9 +820,9 @@
    write_t second_writes [2];
  
    always_comb begin
@@ -184,7 +191,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
                     second_writes[0], second_writes[1]);
      leave_first = queue_count >= 1;
      leave_second = queue_count >= 2;
-@@ -804,6 +843,7 @@
+@@ -804,6 +844,7 @@
      if (reset) begin
        threshold <= 3'd1;
        aging <= 4'd10;
@@ -192,7 +199,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        epoch <= 1'b0;
        clear_run <= !mbist_en;
        clear_word <= '0;
-@@ -815,15 +855,17 @@
+@@ -815,15 +856,17 @@
          write_data[b] <= '0;
        end
      end else begin
@@ -215,7 +222,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
  
        // clear
        if (clear_start) begin
-@@ -837,18 +879,18 @@
+@@ -837,18 +880,18 @@
          end
        end
  
@@ -237,7 +244,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
              write_valid[second_writes[a].bank] <= 1'b1;
              write_addr[second_writes[a].bank] <= second_writes[a].addr;
              write_data[second_writes[a].bank] <= second_writes[a].data;
-@@ -866,18 +908,21 @@
+@@ -866,18 +909,21 @@
          kinds[e] = '0;
          distances[e] = '0;
          records[e] = '0;
@@ -260,7 +267,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
            count++;
          end
        end
-@@ -888,6 +933,7 @@
+@@ -888,6 +934,7 @@
          queue_kind[e] <= e < count ? kinds[e] : '0;
          queue_distance[e] <= e < count ? distances[e] : '0;
          queue_record[e] <= e < count ? records[e] : '0;
@@ -268,7 +275,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
        end
        queue_count <= count;
  
-@@ -899,8 +945,11 @@
+@@ -899,8 +946,11 @@
  
    // aging sweeps of the tagged banks
  
@@ -281,7 +288,7 @@ diff -ruN a/model/mdp_model.sv b/model/mdp_model.sv
    always_ff @(posedge core_clk) begin
      for (int b = 2; b < NUM_BANKS; b++) begin
        logic advance;
-@@ -908,6 +957,9 @@
+@@ -908,6 +958,9 @@
        if (reset || clear_start) begin
          sweep_state[b] <= SWEEP_STOP;
          sweep_pointer[b] <= '0;

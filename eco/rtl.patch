@@ -99,7 +99,15 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  );
  
    localparam int LANES = 2;
-@@ -80,6 +81,33 @@
+@@ -47,7 +48,6 @@
+   localparam logic [AGING_W-1:0] AGING_RESET = 4'd10;
+   localparam logic [CONF_W-1:0] CONF_MAX = '1;
+   localparam logic [USE_W-1:0] USE_MAX = '1;
+-  localparam logic [SLOT_W-1:0] LAST_SLOT = SLOT_W'(QUEUE_DEPTH - 1);
+ 
+   // A queued message keeps only what its writes need. provider_kept holds the
+   // partner half of a T0 word, or the tag and useful counter of a tagged
+@@ -80,6 +80,33 @@
    logic [LANES-1:0][1:0]          port_kind;
    logic [LANES-1:0][DIST_W-1:0]   port_distance;
    logic [LANES-1:0][RECORD_W-1:0] port_record;
@@ -133,7 +141,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -92,7 +120,7 @@
+@@ -92,7 +119,7 @@
    always_ff @(posedge clk) begin
      port_kind <= {trn1_kind, trn0_kind};
      port_distance <= {trn1_distance, trn0_distance};
@@ -142,7 +150,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    end
  
    // stage 1: configuration
-@@ -102,6 +130,8 @@
+@@ -102,6 +129,8 @@
    logic [LANES-1:0]                 threshold_write;
    logic [LANES-1:0]                 aging_write;
    logic [LANES-1:0]                 config_clear;
@@ -151,7 +159,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    logic [AGING_W-1:0]               aging;
    logic                             clear_start;
  
-@@ -112,6 +142,8 @@
+@@ -112,6 +141,8 @@
      assign threshold_write[lane] = config_valid[lane] && config_addr[lane] == CFG_THRESHOLD;
      assign aging_write[lane] = config_valid[lane] && config_addr[lane] == CFG_AGING;
      assign config_clear[lane] = config_valid[lane] && config_addr[lane] == CFG_CLEAR;
@@ -160,7 +168,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    end
  
    assign clear_start = |config_clear;
-@@ -135,6 +167,24 @@
+@@ -135,6 +166,24 @@
      end
    end
  
@@ -185,7 +193,22 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
    always_ff @(posedge clk) begin
      if (rst) begin
        epoch <= 1'b0;
-@@ -441,6 +491,11 @@
+@@ -291,9 +340,11 @@
+     };
+   end
+ 
+-  // free entries are counted before this cycle's departures
+-  assign enter[0] = accept[0] && count != SLOT_W'(QUEUE_DEPTH);
+-  assign enter[1] = accept[1] && (enter[0] ? count < LAST_SLOT : count != SLOT_W'(QUEUE_DEPTH));
++  // free entries are counted at the start of the cycle, with the entry of the
++  // oldest message free, since it always leaves in stage 2: with twelve queued
++  // one entry is free, and lane 0's message takes it
++  assign enter[0] = accept[0];
++  assign enter[1] = accept[1] && (!enter[0] || count != SLOT_W'(QUEUE_DEPTH));
+ 
+   // queue
+   // Entries are paired by the parity of their slot. The two messages that
+@@ -441,6 +492,11 @@
  
    // stage 3: write requests
    logic [NUM_BANKS-1:0] write_next;
@@ -197,7 +220,7 @@ diff -ruN a/rtl/mdp_train.sv b/rtl/mdp_train.sv
  
    assign write_next = ({NUM_BANKS{leave_first}} & writes[0]) | ({NUM_BANKS{leave_second}} & writes[1]);
  
-@@ -448,7 +503,8 @@
+@@ -448,7 +504,8 @@
      if (rst) begin
        wr_valid <= '0;
      end else begin
