@@ -223,6 +223,21 @@ proc move_term {root patterns net} {
   return $moved
 }
 
+# inverted outputs of lane l's port registers: valid, kind bits 1:0 and
+# configuration address bits 3:0
+proc packet_nets {lane} {
+  set valid_n [pin_net [cell u_train.port_valid\[$lane\]\$_SDFF_PP0_] QN]
+  set kind_n {}
+  set address_n {}
+  foreach bit {0 1} {
+    lappend kind_n [pin_net [cell u_train.port_kind\[[expr {2 * $lane + $bit}]\]\$_DFF_P_] QN]
+  }
+  foreach bit {0 1 2 3} {
+    lappend address_n [pin_net [cell u_train.config_addr\[[expr {4 * $lane + $bit}]\]\$_DFF_P_] QN]
+  }
+  return [list $valid_n $kind_n $address_n]
+}
+
 # TABLE_OFF register
 # The port registers of lane l hold the record of the packet in stage 1:
 # address bits 3:0 in config_addr[4l+3:4l], data bits 3:0 in
@@ -246,15 +261,7 @@ set clear_in [gate BUFx4f [list A $not_clear]]
 set write {}
 set write_n {}
 for {set lane 0} {$lane < 2} {incr lane} {
-  set valid_n [pin_net [cell u_train.port_valid\[$lane\]\$_SDFF_PP0_] QN]
-  set kind_n {}
-  set address_n {}
-  foreach bit {0 1} {
-    lappend kind_n [pin_net [cell u_train.port_kind\[[expr {2 * $lane + $bit}]\]\$_DFF_P_] QN]
-  }
-  foreach bit {0 1 2 3} {
-    lappend address_n [pin_net [cell u_train.config_addr\[[expr {4 * $lane + $bit}]\]\$_DFF_P_] QN]
-  }
+  lassign [packet_nets $lane] valid_n kind_n address_n
   # valid, kind CONFIG (2), address 3, and no MBIST
   set low [gate OR3x1 [list A [lindex $address_n 0] B [lindex $address_n 1] C $mbist_en]]
   set high [gate NOR3x1 [list A $valid_n B [lindex $kind_n 1] C $low]]
@@ -395,6 +402,86 @@ for {set lane 0} {$lane < 2} {incr lane} {
     move_pin $register D $masked
   }
 }
+# training queue: the entry of the oldest message counts as free
+# Release 1.0 counts the free entries before the oldest message leaves, so
+# from 11 queued only lane 0's message enters. Its logic reads the four-bit
+# count c in the entry decision, the departures and the count's next state.
+# The patch gives all of that logic phi(c) in place of c: c itself up to 10,
+# 11 for 12, and 10 for 11 and for 13 to 15, which no sequence reaches. The
+# start's logic then decides from 12 queued as it did from 11 (lane 0 only) and
+# from 11 as from 10 (both lanes), which is the new rule. The departures read
+# the same, since phi(c) is 0 only for 0 and 1 only for 1. The count's next
+# state becomes the start's at phi(c), to which the patch adds c - phi(c) (1
+# for 11 and 12, 3 to 5 for 13 to 15) unless a reset or a clear zeroes it.
+# The scan chain keeps the registers' own outputs.
+set count_n {}
+set count_loads {}
+foreach bit {0 1 2 3} {
+  set register [cell u_train.count\[$bit\]\$_SDFF_PP0_]
+  set net [pin_net $register QN]
+  lappend count_n $net
+  set loads {}
+  foreach iterm [tree_loads $net] {
+    if {[[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads $iterm
+    }
+  }
+  lappend count_loads $loads
+}
+lassign $count_n q0 q1 q2 q3
+# hi: c is 11 or more; is12_n: c is not 12
+set above [gate OA21x2 [list A1 $q1 A2 $q0 B $q2]]
+set hi [gate NOR2x1 [list A $above B $q3]]
+set hi_n [gate OR2x2 [list A $above B $q3]]
+set top_pair [gate NOR2x1 [list A $q3 B $q2]]
+set is12_n [gate NAND3x1 [list A $top_pair B $q1 C $q0]]
+# inverted phi(c), bit 3 being c's own
+set phi_n [list \
+  [gate AO22x1 [list A1 $q0 A2 $hi_n B1 $hi B2 $is12_n]] \
+  [gate AND2x2 [list A $q1 B $hi_n]] \
+  [gate OR2x2 [list A $q2 B $hi]]]
+set moved_count 0
+foreach bit {0 1 2} {
+  foreach iterm [lindex $count_loads $bit] {
+    move_pin [$iterm getInst] [[$iterm getMTerm] getName] [lindex $phi_n $bit]
+    incr moved_count
+  }
+}
+# no reset and no clear: rst is low and no lane holds a CLEAR packet
+# (valid, kind CONFIG, address 2, no MBIST)
+set hits {}
+for {set lane 0} {$lane < 2} {incr lane} {
+  lassign [packet_nets $lane] valid_n kind_n address_n
+  set low [gate OR2x2 [list A [lindex $address_n 1] B $mbist_en]]
+  set high [gate NOR3x1 [list A $valid_n B [lindex $kind_n 1] C $low]]
+  lappend hits [gate AND5x1 [list A $high B [lindex $kind_n 0] C [lindex $address_n 0] D [lindex $address_n 2] E [lindex $address_n 3]]]
+}
+set no_clear [gate NOR2x1 [list A [lindex $hits 0] B [lindex $hits 1]]]
+set correct [gate AND3x1 [list A $hi B $reset_in C $no_clear]]
+# c - phi(c): bit 0 for 11, 12, 13 and 15, bit 1 for 13, bit 2 for 14 and 15
+set c21 [gate NOR2x1 [list A $q2 B $q1]]
+set add0 [gate AND2x2 [list A $correct B [gate NAND2x1 [list A $c21 B $q0]]]]
+set add1 [gate AND3x1 [list A $correct B $q1 C [gate NOR2x1 [list A $q2 B $q0]]]]
+set add2 [gate AND2x2 [list A $correct B $c21]]
+set next {}
+foreach bit {0 1 2 3} {
+  lappend next [pin_net [cell u_train.count\[$bit\]\$_SDFF_PP0_] D]
+}
+lassign $next d0 d1 d2 d3
+set carry1 [gate AND2x2 [list A $d0 B $add0]]
+set half1 [gate XOR2x1 [list A $d1 B $add1]]
+set carry2 [gate MAJx2 [list A $d1 B $add1 C $carry1]]
+set half2 [gate XOR2x1 [list A $d2 B $add2]]
+set carry3 [gate MAJx2 [list A $d2 B $add2 C $carry2]]
+set sums [list \
+  [gate XOR2x1 [list A $d0 B $add0]] \
+  [gate XOR2x1 [list A $half1 B $carry1]] \
+  [gate XOR2x1 [list A $half2 B $carry2]] \
+  [gate XOR2x1 [list A $d3 B $carry3]]]
+foreach bit {0 1 2 3} {
+  move_pin [cell u_train.count\[$bit\]\$_SDFF_PP0_] D [lindex $sums $bit]
+}
+puts "eco1: the training queue's count reaches $moved_count pins through phi, and its next state is corrected"
 puts "eco1: [llength $added] cells added, [llength $registers] of them registers"
 
 # every register that the moved pins served must have lost the old term
