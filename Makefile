@@ -198,8 +198,25 @@ define own_scripts
 	$(PYTHON) scripts/mbist_sim.py $(2) $(1)/mdp.v || status=1; \
 	$(PYTHON) scripts/fourstate_sim.py $(2) $(3) $(1)/mdp.v || status=1; \
 	$(PYTHON) scripts/vt_share.py $(1)/final.odb || status=1; \
-	$(4) FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1;
+	$(4) FLOORPLAN_DB=$(1)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || status=1; \
+	$(4) STAGE_DB=$(1)/final.odb SCAN_EN_LIMIT_PS=$(or $(5),$(SCAN_EN_LIMIT_PS)) $(OPENROAD) flow/scan_en_report.tcl > $(1)/scan_en.log 2>&1 || status=1; \
+	grep '^scan_en' $(1)/scan_en.log || status=1;
 endef
+
+# The integration notes' scan sequence keeps both clocks stopped this long
+# after scan_en changes (section Scan): 1 ns for releases 1.0 to 1.2, 2.5 ns
+# for the derivative, whose flow has no setup check from scan_en.
+# flow/scan_en_report.tcl checks it on each final layout at SS.
+SCAN_EN_LIMIT_PS ?= 1000
+SCAN_EN_LIMIT_T4_PS ?= 2500
+
+# the report must fail on a limit below the layout's figure
+.PHONY: scan-en-bad
+scan-en-bad: $(BUILD)/finish/final.odb
+	@if STAGE_DB=$< SCAN_EN_LIMIT_PS=10 $(OPENROAD) flow/scan_en_report.tcl > $(BUILD)/finish/scan_en_bad.log 2>&1; then \
+	  echo "scan-en-bad: a limit of 10 ps passed"; exit 1; fi
+	@grep -q 'over the limit of 10 ps' $(BUILD)/finish/scan_en_bad.log || { tail -n 5 $(BUILD)/finish/scan_en_bad.log; exit 1; }
+	@echo "scan-en-bad: a limit of 10 ps was caught"
 
 .PHONY: signoff-lanes signoff-release10 grade-t4-layouts
 
@@ -241,9 +258,10 @@ signoff:
 	$(MAKE) --no-print-directory 1ghz-floorplan-check-bad || status=1; \
 	$(MAKE) --no-print-directory 1ghz-frozen-bad || status=1; \
 	$(MAKE) --no-print-directory t4-check-views || status=1; \
-	$(MAKE) --no-print-directory t4-outline || status=1; \
+	$(MAKE) --no-print-directory t4-outline t4-outline-bad || status=1; \
 	$(MAKE) --no-print-directory t4-sources || status=1; \
 	$(MAKE) --no-print-directory t4-integration || status=1; \
+	$(MAKE) --no-print-directory scan-en-bad || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(GRADE)/finish $(GRADE_ENV) || status=1; \
 	$(MAKE) --no-print-directory -k clock-reports LAYOUT=$(T4)/finish $(T4_ENV) || status=1; \
 	signoff run $(GRADE_CONFIG) --out $(GRADE_SIGNOFF_OUT) -j 8 $(SIGNOFF_FLAGS) || status=1; \
@@ -251,7 +269,7 @@ signoff:
 	$(MAKE) --no-print-directory ir LAYOUT=$(GRADE)/finish SIGNOFF_OUT=$(GRADE_SIGNOFF_OUT) $(GRADE_ENV) || status=1; \
 	$(T4_MAKE) ir SIGNOFF_OUT=$(T4_SIGNOFF_OUT) || status=1; \
 	$(call own_scripts,$(GRADE)/finish,--period-ns 1.0,--design designs/mdp_1ghz.json,GRADE_SETTINGS=flow/1ghz/settings.tcl) \
-	$(call own_scripts,$(T4)/finish,,--design $(T4_DESIGN),GRADE_SETTINGS=flow/t4/settings.tcl) \
+	$(call own_scripts,$(T4)/finish,,--design $(T4_DESIGN),GRADE_SETTINGS=flow/t4/settings.tcl,$(SCAN_EN_LIMIT_T4_PS)) \
 	exit $$status
 
 # checks for every landing

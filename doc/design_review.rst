@@ -615,6 +615,10 @@ Two faults turned up in the derivative's own runs, outside the review.
        fails).
      - serious
      - The derivative's flow constraints (constraints/t4/mdp_flow.sdc) drop
-       the setup check from ``scan_en``, and keep its hold check.
+       the setup check from ``scan_en``, and keep its hold check. Nothing in
+       the flow then bounds the scan-enable network's delay, and repair for
+       slew builds it as a chain of buffers; flow/scan_en_report.tcl holds
+       it on the final layout to the time that the integration notes give
+       (section Scan).
      - second attempt: the largest scan-enable net has 20 loads, and
        electrical passes (runs/t4.rst)

@@ -89,12 +89,12 @@ alone among the design's checks::
 Setup was +98.3 ps and hold +3.1 ps. The pins over the limit were the
 scan enables of the training filter registers. The removed buffers had
 merged their nets into one of 168 loads, and its M3 wiring gave 0.82 ns of
-slew at the far loads. No sign-off mode times ``scan_en`` against
-``core_clk`` (it is held by case analysis in func, mbist and capture and
-timed against test_clk in shift), so the repair worked on a check that only
-the flow makes. The derivative's flow constraints therefore drop the setup
-check from ``scan_en`` and keep its hold check (constraints/t4/mdp_flow.sdc,
-review row D7).
+slew at the far loads. No sign-off mode times any path from ``scan_en``:
+func, mbist and capture hold it at 0 and shift holds it at 1 by case
+analysis. So the repair worked on a check that only the flow makes. The
+derivative's flow constraints therefore drop the setup check from
+``scan_en`` and keep its hold check (constraints/t4/mdp_flow.sdc, review row
+D7).
 
 Attempt 2
 =========
