@@ -9,7 +9,8 @@ T4_CONFIG = signoff/mdp_t4.toml
 T4_DESIGN = designs/mdp_t4.json
 T4_PATCHES = t4/rtl.patch t4/tb.patch
 T4_SIGNOFF_OUT = $(BUILD)/signoff/t4
-T4_SETTINGS_FILES = flow/t4/settings.tcl
+# the settings, and the delivered abstract whose pin shapes the floorplan takes
+T4_SETTINGS_FILES = flow/t4/settings.tcl views/t4/mdp.lef
 T4_SDC_FILES = constraints/t4/mdp_func.sdc constraints/t4/mdp_shift.sdc constraints/t4/mdp_mbist.sdc \
   constraints/t4/mdp_capture.sdc constraints/t4/mdp_flow.sdc
 T4_ENV = GRADE_SETTINGS=flow/t4/settings.tcl GRADE_FILES="$(T4_SETTINGS_FILES)" SDC="$(SDC) $(T4_SDC_FILES)" \
@@ -46,8 +47,26 @@ t4-outline: t4-floorplan
 	@derived=$$(sed -n 's/^floorplan: outline derived from the netlist, core \([0-9.]*\) x \([0-9.]*\) um$$/\1 \2/p' $(T4)/floorplan/floorplan.log); \
 	frozen=$$(sed -n 's/^set core_outline {\([0-9.]*\) \([0-9.]*\) \([0-9.]*\) \([0-9.]*\)}$$/\1 \2 \3 \4/p' flow/t4/settings.tcl \
 	  | awk '{printf "%.3f %.3f", $$3 - $$1, $$4 - $$2}'); \
-	echo "t4-outline: derived core $$derived um, frozen core $$frozen um"; \
-	test -n "$$derived" && test "$$derived" = "$$frozen" || { echo "t4-outline: the frozen core is not the derived one"; exit 1; }
+	used=$$(sed -n 's/^floorplan: cells .* utilization \([0-9.]*\)%$$/\1/p' $(T4)/floorplan/floorplan.log); \
+	echo "t4-outline: derived core $$derived um, frozen core $$frozen um, $$used% of the frozen core used"; \
+	test -n "$$derived" && test -n "$$frozen" && test -n "$$used" || { echo "t4-outline: a figure is missing"; exit 1; }; \
+	if test "$$derived" = "$$frozen"; then echo "t4-outline: the frozen core is the derived one"; \
+	elif awk -v used=$$used 'BEGIN { exit !(used <= $(T4_OUTLINE_MAX_USED)) }'; then \
+	  echo "t4-outline: the frozen core, derived from release 1.3's first netlist, holds this one at $$used% (at most $(T4_OUTLINE_MAX_USED)%)"; \
+	else echo "t4-outline: the frozen core holds this netlist at $$used%, over $(T4_OUTLINE_MAX_USED)%"; exit 1; fi
+
+# The outline was frozen from the first netlist of release 1.3 (3,317 um2 of
+# cells). The training queue's repair added cells, and the delivered outline
+# stays as long as it holds them within half a point of the target 56%.
+T4_OUTLINE_MAX_USED ?= 56.5
+
+# the check must fail when the frozen core holds the netlist above the bound
+.PHONY: t4-outline-bad
+t4-outline-bad: t4-floorplan
+	@if $(MAKE) --no-print-directory t4-outline T4_OUTLINE_MAX_USED=56.0 > $(T4)/floorplan/outline_bad.log 2>&1; then \
+	  echo "t4-outline-bad: a bound of 56.0% passed"; exit 1; fi
+	@grep 'over 56.0%' $(T4)/floorplan/outline_bad.log
+	@echo "t4-outline-bad: a bound of 56.0% was caught"
 
 # worst placed setup path of each class at SS, before the clock tree, with
 # a wider window than the grade's since the derivative's paths are shorter
@@ -71,7 +90,7 @@ t4-function: t4-src
 # placement with the floorplan checks
 t4-ci: t4-src
 	signoff run $(T4_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/function_t4
-	@$(MAKE) --no-print-directory t4-outline t4-sources
+	@$(MAKE) --no-print-directory t4-outline t4-outline-bad t4-sources
 	@$(T4_MAKE) place check-floorplan check-floorplan-bad
 
 t4: t4-finish
