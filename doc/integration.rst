@@ -15,8 +15,9 @@ Figures that come from a run of the flow name the run. The hand-off views
 in views/ are those of release 1.1. ``make views`` wrote them from the
 ECO's final database (``build/eco1/finish/final.odb``) and ``make
 check-views`` read them against it, in the release 1.1 views build. That
-build is the release run of release 1.1 (``make signoff`` in a clean clone
-of commit e9e2867), whose views equal the committed ones. The label release run means the release run of
+build is now ``make signoff`` on the working build of commit cc567d4, which
+made the layouts of the training queue's repair (runs/queue.rst), and its
+views are the committed ones. The label release run means the release run of
 release 1.0 (run record make signoff from a clone). In that run ``make
 signoff`` built the layout in a clone of the repository from an empty build
 folder at commit 4b624c8, then ran the hold ECO and every stage after it
@@ -151,7 +152,7 @@ abstract.
 The port budgets, the driving cell and the load at every port are those of
 the interface description (section Timing at the ports). The input pins
 present 4.7 to 7.2 fF and ``core_clk`` 26.2 fF, as the SS model gives them
-(release 1.1 views build). Bits 175 to 173 of ``trn0_record`` and
+(release 1.1 views build of the queue repair). Bits 175 to 173 of ``trn0_record`` and
 ``trn1_record`` are not read and have no load. The budgets of the 1 GHz
 grade are given in section Speed grade of 1 GHz.
 
@@ -177,7 +178,7 @@ all 1,005 signal pins within 0.000001 um2 of their nets' cell pins. They
 equal those of the release 1.0 layout, since the patch taps the test inputs
 only behind their input buffers.
 
-.. list-table:: Antenna figures (release 1.1 views build)
+.. list-table:: Antenna figures (release 1.1 views build of the queue repair)
    :header-rows: 1
 
    * - Pins
@@ -357,8 +358,9 @@ chip's share of the limit must cover it.
 Power composition
 -----------------
 
-Release 1.2 takes 57.77 mW on the sign-off workload at 1 GHz (release run
-of commit d18aeb2). About 39.7 mW of it is in the fourteen macros, and
+Release 1.2 takes 57.75 mW on the sign-off workload at 1 GHz (``make
+signoff`` on the working build of commit cc567d4). About 39.5 mW of it is
+in the fourteen macros, and
 almost all of that is the clock energy of the SRAM's Liberty model, about
 1.35 pJ on each edge of ``clk``, which the model charges whether ``ce_in``
 is high or not. The logic takes about 18 mW. The macro figures rest on the
@@ -405,8 +407,8 @@ hold uncertainty on both clocks, and the timing models contain no internal
 path, so the jitter of each clock at its pin must stay within these
 figures. The models carry the block's clock tree from the pin as its
 shortest and longest paths. For a rising ``core_clk`` these are 274 and
-345 ps at SS, 207 and 261 ps at TT and 168 and 213 ps at FF, without the
-on-chip variation (release 1.1 views build).
+344 ps at SS, 206 and 260 ps at TT and 168 and 212 ps at FF, without the
+on-chip variation (release 1.1 views build of the queue repair).
 
 Reset
 =====
@@ -515,7 +517,7 @@ must allow for (the run record Hand-off views describes the comparison).
   The latest clock-to-output is later than the block's, which is
   pessimistic.
 
-.. list-table:: Margins that the core must add with the func models (release 1.1 views build)
+.. list-table:: Margins that the core must add with the func models (release 1.1 views build of the queue repair)
    :header-rows: 1
 
    * - Corner
@@ -523,15 +525,15 @@ must allow for (the run record Hand-off views describes the comparison).
      - Hold at inputs (ps)
      - Hold at the receivers of ``pred*`` (ps)
    * - SS
-     - 27.5
-     - 21.0
+     - 27.4
+     - 21.1
      - 30.8
    * - TT
      - 20.2
-     - 15.6
-     - 21.3
+     - 15.7
+     - 21.4
    * - FF
-     - 15.8
+     - 15.7
      - 12.4
      - 14.9
 
@@ -554,9 +556,9 @@ inside the block. An input delay is the budget plus the reference
 register's arrival, and an output delay is the budget less it. The late
 arrival goes into ``-max`` delays and the early arrival into ``-min``
 delays, as sign-off's timer takes them with the 5% on-chip variation. In
-func mode at SS, for example, a lookup must arrive by 910.4 ps after the
-``core_clk`` edge, which is the 500 ps budget plus 410.4 ps. A single file
-cannot serve every corner, since the arrival at FF is 147 to 183 ps earlier
+func mode at SS, for example, a lookup must arrive by 907.6 ps after the
+``core_clk`` edge, which is the 500 ps budget plus 407.6 ps. A single file
+cannot serve every corner, since the arrival at FF is 147 to 184 ps earlier
 than at SS. The files of one mode differ only in these delays.
 
 Like sign-off, each file drives every input through ``BUFx2_ASAP7_75t_L``,
@@ -564,13 +566,13 @@ the clock ports included. The edge that the delays count from therefore
 lies at the input of that cell, and each arrival includes the cell's delay
 into the clock net. The Liberty models have no driving cell and count their
 arcs from the edge at the pin. Counted from the pin, a lookup at SS must
-arrive by 819.5 ps (910.4 ps less the cell's 90.9 ps).
+arrive by 817.9 ps (907.6 ps less the cell's 89.7 ps).
 
 The figures in this section come from ``make views`` and ``make
 check-views`` in the release 1.1 views build, whose abstract and timing
 models are the ones delivered in views/.
 
-.. list-table:: Reference register arrival added to the port budgets, late and early (release 1.1 views build)
+.. list-table:: Reference register arrival added to the port budgets, late and early (release 1.1 views build of the queue repair)
    :header-rows: 1
 
    * - Mode
@@ -580,26 +582,26 @@ models are the ones delivered in views/.
      - FF (ps)
    * - func
      - ``core_clk``
-     - 410.4 and 352.4
-     - 298.4 and 257.4
-     - 235.1 and 204.1
+     - 407.6 and 352.8
+     - 297.6 and 256.6
+     - 234.4 and 203.5
    * - mbist
      - ``core_clk``
-     - 407.6 and 350.0
-     - 296.4 and 255.9
-     - 233.6 and 202.8
+     - 404.9 and 350.4
+     - 295.6 and 255.0
+     - 232.0 and 203.0
    * - capture
      - ``core_clk``
-     - 409.5 and 353.3
-     - 298.4 and 257.5
-     - 235.1 and 204.1
+     - 408.2 and 352.3
+     - 297.5 and 256.8
+     - 233.5 and 204.4
    * - shift
      - ``test_clk``
-     - 432.9 and 375.7
-     - 314.9 and 274.6
-     - 249.5 and 217.9
+     - 433.3 and 376.1
+     - 315.2 and 274.9
+     - 249.7 and 218.2
 
-.. list-table:: Delay of the driving cell into the clock net, late and early (release 1.1 views build)
+.. list-table:: Delay of the driving cell into the clock net, late and early (release 1.1 views build of the queue repair)
    :header-rows: 1
 
    * - Clock
@@ -609,9 +611,9 @@ models are the ones delivered in views/.
      - FF (ps)
    * - ``core_clk``
      - func, mbist, capture
-     - 90.9 and 81.8
-     - 65.3 and 58.9
-     - 52.2 and 47.1
+     - 89.7 and 80.9
+     - 64.6 and 58.2
+     - 51.6 and 46.5
    * - ``test_clk``
      - shift
      - 14.1 and 12.4
@@ -624,7 +626,7 @@ and fails on any warning, for example a name that matches nothing. With the
 corner's parasitics it then compares the worst setup and hold slack, and
 those of every port, with sign-off's own reading of the mode on the final
 database, and fails on a difference above 0.1 ps. All twelve files passed,
-with 2,012 slacks compared in each (release 1.1 views build).
+with 2,012 slacks compared in each (release 1.1 views build of the queue repair).
 
 Test
 ====
@@ -708,7 +710,8 @@ and a bypass register stands in for each macro's read data (specification,
 section Clocks, reset and test).
 
 #. Stop ``core_clk`` and ``test_clk`` low. Raise ``test_mode``, then
-   ``scan_en``.
+   ``scan_en``. After every change of ``scan_en``, keep both clocks stopped
+   for at least the time in the table below before the next rising edge.
 #. Shift each pattern in on ``test_clk``, 732 cycles (731 for release 1.0).
 #. Stop ``test_clk`` low and lower ``scan_en``. The multiplexer now passes
    ``core_clk``.
@@ -720,6 +723,39 @@ section Clocks, reset and test).
    falls. Stop both clocks low, lower ``scan_en`` and then ``test_mode``,
    start ``core_clk`` and release ``core_rst_n`` after at least four of its
    rising edges.
+
+No sign-off mode times a path from ``scan_en``: func, mbist and capture
+hold it at 0 and shift at 1 by case analysis. The time that both clocks
+must stay stopped after it changes is therefore checked on each final
+layout by flow/scan_en_report.tcl, one of the project's own scripts that
+``make signoff`` runs. At SS with the layout's extracted parasitics, it
+takes the latest arrival from the ``scan_en`` port, plus the setup time, at
+every SE pin of the scan flops and clock gates, and the arrival at the
+clock multiplexer's select, with an ideal clock that takes no credit for
+the tree's insertion delay. It fails if any SE pin has no path from
+``scan_en``, or if the figure is over the stated time. In releases 1.0 to
+1.2 the flow's setup check from ``scan_en`` at ``core_clk`` also bounds the
+network. The derivative's flow drops that check (review row D7), and its
+scan-enable network is a chain of buffers, which is why its time is longer.
+
+.. list-table:: Time from a change of scan_en to the next clock edge (working build of the queue repair, runs/queue.rst)
+   :header-rows: 1
+
+   * - Release
+     - Keep both clocks stopped for
+     - Measured on the final layout at SS
+   * - 1.0
+     - 1.0 ns
+     - 599.8 ps (SE of ``fold_tag2[49]``)
+   * - 1.1
+     - 1.0 ns
+     - 600.7 ps (SE of ``fold_tag2[49]``)
+   * - 1.2
+     - 1.0 ns
+     - 608.6 ps (the clock multiplexer's select)
+   * - 1.3
+     - 2.5 ns
+     - 2,319.9 ps (SE of ``pred1_record[43]``)
 
 Sign-off times capture as a mode of its own at ``core_clk``
 (specification, section Clocks, reset and test), in the configurations of
@@ -822,14 +858,16 @@ driven by a ``BUFx2`` cell and loaded with 4 fF.
 The hand-off views of the grade are in views/1ghz/, written by ``make
 1ghz-views`` from its own final database under the file names and the cell
 name (``mdp``) of release 1.1. Its abstract has release 1.1's outline, pin
-shapes and obstructions, and differs only in the antenna gate area of two
-test inputs, which its own synthesis buffers with smaller cells:
-``mbist_en`` 0.002160 um2 and ``test_mode`` 0.003240 um2. The figures
-below come from the release run of commit d18aeb2 (runs/1ghz.rst); the
-other figures in these notes that name a run are those of release 1.1 and
-do not apply to the grade.
+shapes and obstructions, and differs only in the antenna gate area of
+``test_mode``, 0.012960 um2 where release 1.1's has 0.006480 um2, since its
+own synthesis buffers that input differently. The figures below come from
+the release run of commit d18aeb2 (runs/1ghz.rst), of the grade's first
+implementation, and were not measured again on the layout of the queue
+repair, whose hold slack is +3.0 ps (FF) and mean clock insertion at SS
+369.7 ps in func; the other figures in these notes that name a run are
+those of release 1.1 and do not apply to the grade.
 
-.. list-table:: Clock of the 1 GHz grade at SS (release run of commit d18aeb2)
+.. list-table:: Clock of the 1 GHz grade's first implementation at SS (release run of commit d18aeb2)
    :header-rows: 1
 
    * - Figure
@@ -960,29 +998,29 @@ to 7 invert. The chains hold 4,519 flops, so a load or unload takes 565
 shifts. MBIST covers the ten macros, and ``mbist_done`` is high from cycle
 R+2,561, as in release 1.0.
 
-.. list-table:: Figures of the derivative (sign-off and own scripts on the working build of commit 96ebcf3)
+.. list-table:: Figures of the derivative (sign-off, views and own scripts of make signoff on the working build of commit cc567d4)
    :header-rows: 1
 
    * - Figure
      - Value
    * - clock tree from the pin, shortest and longest, SS / TT / FF
-     - 232 and 305 ps / 174 and 230 ps / 140 and 186 ps
+     - 266 and 341 ps / 198 and 258 ps / 159 and 211 ps
    * - reference register arrival in func, SS / TT / FF
-     - 359.8 / 260.9 / 203.1 ps
+     - 390.7 / 284.9 / 223.2 ps
    * - power on the peak workload, in all and in the macros
-     - 38.06 mW, 25.55 mW
+     - 38.30 mW, 25.56 mW
    * - supply current per rail and mean per bump, at the peak and at 1.25 times the peak
-     - 54.4 and 18.1 mA, 68.0 and 22.7 mA (three bumps a rail)
+     - 54.7 and 18.2 mA, 68.4 and 22.8 mA (three bumps a rail)
    * - static drop per rail at 1.25 times the peak, own IR map
-     - 7.30 mV (1.04%) on VDD, 6.52 mV (0.93%) on VSS
+     - 8.36 mV (1.19%) on VDD, 7.61 mV (1.09%) on VSS
    * - worst drop at a macro, own IR map
-     - 3.61 mV on VDD, 3.49 mV on VSS
+     - 3.62 mV on VDD, 3.52 mV on VSS
 
 The integration trial (section Integration trial) is run on views/t4/
 with a wrapper of the derivative's widths (``make t4-integration``). It
 routes the wrapper with no violation, and every trialled port meets setup
-and hold at SS, TT and FF, the least margin being +38.7 ps of hold at
-``lkp0_pc[0]`` at FF.
+and hold at SS, TT and FF, the least margin being +48.2 ps of hold at
+``trn1_distance[0]`` at FF.
 The other figures in these notes that name a run are those of release 1.1
 and do not apply to the derivative.
 

@@ -639,7 +639,12 @@ with about 500 ps for clock to output and wire once uncertainty and OCV are
 taken off.
 
 SLVT is kept for the select and compare path and stays under 25% of
-instances. Flip-flops and clock buffers are LVT.
+instances. Flip-flops, clock gates and the clock tree's cells are LVT, with
+three exceptions in the delivered layouts: the hold repair moves some
+launching flops to RVT, the ECO of release 1.1 gives six of its seven
+TABLE_OFF flops RVT masters, and release 1.1's finish moves the clock leaf
+buffers of its new flops to SLVT (the counts of each layout are in
+runs/queue.rst).
 
 Size
 ====

@@ -335,6 +335,60 @@ runs that decided something follow the table.
      - 0
      - 1.3: 3,738.6
      - releases 1.0 and 1.1 byte-equal to the released databases, 1.2 and 1.3 to the working build's; a second make signoff on the same build after the first's top recipe was killed
+   * - training queue repair: release 1.0 rebuilt by make finish at commit dd41425 (routed)
+     - SIGNOFF PASS mdp (29 passed), record unchanged
+     - 1.0: +77.5 / +77.5
+     - 0
+     - 1.0: +3.0
+     - 0
+     - 0
+     - 1.0: 4,637.0
+     - 1.0: 31,861
+   * - release 1.1's ECO with the queue's section, on that database (routed)
+     - SIGNOFF OPEN mdp_eco1 (30 passed, wire goal 2.531e5 um)
+     - 1.1: +73.5 / +73.5
+     - 0
+     - 1.1: +3.1
+     - n/a
+     - 0
+     - 1.1: 4,662.4
+     - 1.1: 32,085
+   * - release 1.2, new run on the mended RTL (routed)
+     - SIGNOFF PASS mdp_1ghz (30 passed)
+     - 1.2: +57.6 / +57.6
+     - 0
+     - 1.2: +3.0
+     - 0
+     - 0
+     - 1.2: 4,693.1
+     - 1.2: 32,495
+   * - derivative, run 1 on the mended RTL, pins placed by edge (routed)
+     - not signed off: the pins moved from the delivered abstract's
+     - 1.3: +95.6 (flow's timing)
+     - n/a
+     - 1.3: +1.9 (flow's timing)
+     - 0
+     - 0
+     - n/a
+     - 1.3: 26,135
+   * - derivative, run 2, pins from the delivered abstract, commit cc567d4 (routed)
+     - SIGNOFF PASS mdp_t4 (29 passed); every own script passes
+     - 1.3: +76.5 / +76.5
+     - 0
+     - 1.3: +3.1
+     - 0
+     - 0
+     - 1.3: 3,788.0
+     - 1.3: 26,233
+   * - make signoff on the working build of commit cc567d4 (routed)
+     - SIGNOFF PASS mdp (28 passed); SIGNOFF OPEN mdp_eco1 (29 passed, wire goal); SIGNOFF PASS mdp_1ghz (30 passed); SIGNOFF PASS mdp_t4 (29 passed); every own script passes on the four layouts; exit 0
+     - see the rows above
+     - 0
+     - see the rows above
+     - 0
+     - 0
+     - see the rows above
+     - the derivative rebuilt from synthesis, equal to run 2; releases 1.0 to 1.2 up to date
 
 Records
 =======
@@ -356,3 +410,4 @@ Records
    eco1
    1ghz
    t4
+   queue

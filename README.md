@@ -16,77 +16,92 @@ outline of its own (release 1.3).
 
 ## Targets and results
 
-Figures of all four releases come from the release run of release 1.3:
-`make signoff THREADS=4 ROUTE_THREADS=8 ECO1_ROUTE_THREADS=12
-SIGNOFF_FLAGS=--record` in a fresh clone of commit 96ebcf3 with an empty
-build folder and an empty HOME (runs/t4.rst, section Release run). It
-rebuilt releases 1.0 and 1.1 byte for byte equal to the released databases,
-and release 1.2 and the derivative byte for byte equal to the working
-build's, and ran all four configurations and the project's own scripts.
-Its recorded figures left runs/signoff.csv unchanged, so they equal those
-of release 1.2's release run for releases 1.0 to 1.2 and those of the
-working build for release 1.3.
+Figures come from `make signoff THREADS=4 ROUTE_THREADS=8
+ECO1_ROUTE_THREADS=12 SIGNOFF_FLAGS=--record` with an empty HOME on the
+working build of commit cc567d4, which held the layouts of the training
+queue's repair (runs/queue.rst): release 1.0 rebuilt from its frozen
+sources, release 1.1's ECO run again on it, and new runs of releases 1.2 and
+1.3 on the mended RTL. That invocation rebuilt the derivative from synthesis
+once more and ran all four configurations and the project's own scripts; it
+did not rebuild releases 1.0 to 1.2, whose stages were up to date. No
+release run in a fresh clone has been made of this state.
 
 | Target | Specification | Release 1.0 | Release 1.1 | Release 1.2 | Release 1.3 | Run |
 |---|---|---|---|---|---|---|
 | size | 4 to 6 tagged tables | 6 tables, 14 macros | the same | the same | 4 tables, 10 macros | design |
+| training queue | 12 entries | holds at most 11 (RTL frozen) | 12 | 12 | 12 | bench `test=training` against the model of release 1.1 |
 | core_clk | 1.111 ns (1.0, 1.1, 1.3), 1.000 ns (1.2) | 1.111 ns | 1.111 ns | 1.000 ns | 1.111 ns | sign-off |
-| setup at SS, 0.63 V, 100 C | slack >= 0 | +77.5 ps in func, mbist and capture; +441 ps in shift | +76.9 ps; +441 ps in shift | +66.0 ps in func and capture, +70.8 ps in mbist, +448 ps in shift | +76.9 ps in func, mbist and capture; +447 ps in shift | sign-off |
-| hold at SS, TT and FF | slack >= 0 | +3.0 ps (FF) | +2.8 ps (FF) | +1.6 ps (FF, shift); +3.0 ps in func | +3.4 ps (FF) | sign-off |
+| setup at SS, 0.63 V, 100 C | slack >= 0 | +77.5 ps in func, mbist and capture; +441 ps in shift | +73.5 ps; +441 ps in shift | +57.6 ps; +449 ps in shift | +76.5 ps in func, mbist and capture; +448 ps in shift | sign-off |
+| hold at SS, TT and FF | slack >= 0 | +3.0 ps (FF) | +3.1 ps (FF) | +3.0 ps (FF) | +3.1 ps (FF) | sign-off |
 | uncertainty, OCV, port budgets | 33/8 ps, 5%; lkp and hist 45%, trn 55%, pred 50% of the cycle | 500/611/556 ps, sdc check passes | as 1.0 | 450/550/500 ps, sdc check passes | as 1.0 | sign-off |
 | lookups accepted | 2 per cycle | 2.0 | 2.0 | 2.0 | 2.0 | bench `test=workload` |
 | prediction latency | at most 6 cycles | 4 | 4 | 4 | 4 | bench `test=workload` |
-| TABLE_OFF (from 1.1) | interface description, Table disable | n/a | every bench run passes on the patched RTL and the ECO's netlist | release 1.1's bench unchanged passes on the grade's RTL and netlist | release 1.1's bench with t4/tb.patch passes on the RTL and netlists | bench, gatesim |
+| TABLE_OFF (from 1.1) | interface description, Table disable | n/a | every bench run passes on the patched RTL and the ECO's netlist | release 1.1's bench passes on the grade's RTL and netlists | release 1.1's bench with t4/tb.patch passes on the RTL and netlists | bench, gatesim |
 | equivalence | netlist equal to the RTL | equiv and rtl pass | 6 of 6 on the placed patch and the routed ECO | 6 of 6 | 6 of 6 | sign-off |
-| ECO goals (1.1) | setup within 10 ps of 1.0; at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | n/a | setup +76.9 ps; 194 added, 1 removed, 877 nets; wire 2.528e5 um, missed (at most 252,365, open) | n/a | n/a | `signoff run signoff/mdp_eco1.toml` |
-| pins and outline (1.2) | release 1.1's ports, pin shapes, pin order and outline | n/a | n/a | frozen check passes; floorplan, macros and grid equal to 1.1's (52,731 items) | n/a | sign-off, `make 1ghz-floorplan-check` |
+| ECO goals (1.1) | setup within 10 ps of 1.0; at most 300 cells added, 20 removed, 1,500 nets routed again; wire within 2% of 1.0 | n/a | setup +73.5 ps; 225 added, 1 removed, 970 nets; wire 2.531e5 um, missed (at most 252,365, open) | n/a | n/a | `signoff run signoff/mdp_eco1.toml` |
+| pins and outline (1.2, 1.3) | 1.2: release 1.1's ports, pin shapes and outline; 1.3: its own delivered pins and outline | n/a | n/a | frozen check passes; floorplan, macros and grid equal to 1.1's | pins from the delivered abstract, frozen outline at 56.1% | sign-off, `make 1ghz-floorplan-check`, `make t4-outline` |
 | scan | eight chains within one flop | 730 or 731 flops | 731 or 732 | 731 or 732 | 564 or 565 | scripts/scan_shift_sim.py |
-| SLVT share | at most 25% of instances | 12.1% of 31,861 | 12.2% of 32,054 | 10.6% of 33,054 | 12.4% of 25,656 | scripts/vt_share.py |
+| scan_en to the next clock edge | stated in the integration notes | 599.8 ps (1 ns stated) | 600.7 ps (1 ns) | 608.6 ps (1 ns) | 2,319.9 ps (2.5 ns) | flow/scan_en_report.tcl |
+| SLVT share | at most 25% of instances | 12.1% of 31,861 | 12.4% of 32,085 | 12.4% of 32,495 | 13.2% of 26,233 | scripts/vt_share.py |
 | outline | die of 17,532 um2 at most (1.0 to 1.2), 13,242 um2 at most (1.3) | 184.464 x 95.040 um, 17,531 um2 | the same | the same | 160.272 x 82.620 um, 13,242 um2 | sign-off goal, scripts/check_floorplan.tcl |
-| utilization of the core | about 56% at the floorplan | 55.9% at the floorplan, 59.1% routed | 59.2% routed | 56.0% at the floorplan, 59.7% routed | 55.9% at the floorplan, 60.1% routed | floorplan stage, scripts/check_floorplan.tcl |
+| utilization of the core | about 56% at the floorplan | 55.9% at the floorplan, 59.1% routed | 59.3% routed | 55.9% at the floorplan, 59.4% routed | 56.1% at the floorplan, 60.5% routed | floorplan stage, scripts/check_floorplan.tcl |
 | routing layers | signals M1 to M7 | M2 to M7, none on M8 or M9 | the same | the same | the same | sign-off routing |
-| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD, 0.90% VSS; sign-off 0.93% | the same | own map 1.03% VDD, 0.97% VSS at 2.0 mW an SRAM; sign-off 1.00% | own map 1.04% VDD, 0.93% VSS, three bumps a rail; sign-off 0.97% | flow/ir_map.py, sign-off ir |
-| clock-pin slew | at most 60 ps | 35.1 ps at SS | 53.1 ps at SS | 53.5 ps at SS | 43.6 ps at SS | `make clock-reports` |
+| static IR drop | 3% at 1.25 x peak | own map 0.92% VDD, 0.90% VSS; sign-off 0.93% | the same | own map 1.09% VDD, 1.04% VSS at 2.0 mW an SRAM; sign-off 1.05% | own map 1.19% VDD, 1.09% VSS, three bumps a rail; sign-off 1.09% | flow/ir_map.py, sign-off ir |
+| clock-pin slew | at most 60 ps | 35.1 ps at SS | 53.7 ps at SS | 44.2 ps at SS | 50.2 ps at SS | `make clock-reports` |
 | DRC and LVS | no error beyond a stock block's | clean, router markers 0 | clean | clean | clean | sign-off |
 | MBIST | all macros | 2,561 cycles, a stuck bit in each macro flags its own | the same | the same at 1 GHz | the same over 10 macros | scripts/mbist_sim.py |
 | mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | the same | the same | the same | sign-off |
 | coverage | 90% lines and branches | 100% and 100% | the same | the same | the same | sign-off |
-| cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,658.7 um2, 252,799 um, 52.02 mW | 4,738.6 um2, 265,527 um, 57.77 mW | 3,738.6 um2, 200,920 um, 38.06 mW | sign-off |
-| placed cells | 68,000 at most (1.0 to 1.2), 48,000 (1.3) | 31,861 | 32,054 | 33,054 | 25,646 | sign-off size, scripts/vt_share.py |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed (release 1.2's release run) | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | sign-off, release run of 96ebcf3 |
+| cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,662.4 um2, 253,080 um, 52.02 mW | 4,693.1 um2, 255,120 um, 57.75 mW | 3,788.0 um2, 207,430 um, 38.30 mW | sign-off |
+| placed cells | 68,000 at most (1.0 to 1.2), 48,000 (1.3) | 31,861 | 32,085 | 32,495 | 26,233 | scripts/vt_share.py |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed | sign-off |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | views/t4/ | `make views`, `make 1ghz-views`, `make t4-views` |
+
+## Training queue repair
+
+The requirements give the training unit a 12-entry queue. The RTL of
+release 1.1, and so releases 1.2 and 1.3, counted the queue's free entries
+before the oldest message left, although the oldest always leaves in stage
+2, so no cycle ended with twelve messages queued. The mend counts the
+oldest message's entry as free (eco/rtl.patch, `mdp_train.sv`), and the
+reference model of release 1.1 (eco/model.patch) counts the same way. Against
+that model, `+test=training` fails on the unmended RTL at both sizes and
+`+test=random +seed=2` at six tables; with the mend every bench, coverage and
+mutant run passes (doc/verification.rst, section Release 1.1). Release 1.0
+keeps its frozen RTL, and its queue holds at most eleven messages
+(specification, section Filter).
+
+Each release built from release 1.1's sources was made again: release 1.1 as
+its ECO on release 1.0's routed database, with 31 more gates that give
+release 1.0's logic a remapped count and correct the count's next state,
+proved equal to the mended RTL before routing; releases 1.2 and 1.3 as new
+runs, with the pins of their delivered abstracts and their outlines.
+runs/queue.rst has every stage.
 
 ## Release 1.3
 
 Release 1.3 is a derivative of the block for a lower-cost core: release
-1.1's function, TABLE_OFF included, with four tagged tables (history
-lengths 4, 13, 40 and 128) and ten macros in five pairs, at 900 MHz with
-release 1.0's constraints (doc/spec.rst, section Derivative with four
-tagged tables). It is a new implementation, built in build/t4 by release
+1.1's function, TABLE_OFF and the twelve-entry queue included, with four
+tagged tables (history lengths 4, 13, 40 and 128) and ten macros in five
+pairs, at 900 MHz with release 1.0's constraints (doc/spec.rst, section
+Derivative with four tagged tables). It is built in build/t4 by release
 1.0's stages from release 1.1's sources with t4/rtl.patch (`NUM_TAGGED` 4)
-and t4/tb.patch (the bench's changes that the table count forces, each
-with its reason), with the derivative's design file (designs/mdp_t4.json),
+and t4/tb.patch (the bench's changes that the table count forces, each with
+its reason), with the derivative's design file (designs/mdp_t4.json),
 settings (flow/t4/settings.tcl) and flow constraints (constraints/t4/). The
-outline is derived from the derivative's synthesized area with scan at 56%
-(`make t4-outline`): a core of 155.952 x 78.300 um in a die of 160.272 x
-82.620 um, with the 33.47 um left beside the five pairs split between the
-west strip and an east strip so that the row stands centred. The shared
-sign-off settings are split by table count (signoff/mdp.common.toml,
-mdp.tables6.toml, mdp.tables4.toml), and the project's own scripts take
-their table and bank counts from the netlist.
-
-The first routed attempt failed sign-off on slew alone: setup repair at
-global route had worked on the flow's setup check from `scan_en`, which no
-sign-off mode makes, and merged scan-enable nets into one of 168 loads at
-0.82 ns of slew. The derivative's flow constraints drop that check. The
-second attempt needed no SLVT swap after routing, and `signoff run
-signoff/mdp_t4.toml` on the working build of commit 96ebcf3 ended SIGNOFF
-PASS with 29 checks passed, every own script passing on its layout. The
-release run of that commit rebuilt all four releases and ended mdp PASS,
-mdp_eco1 OPEN on its listed wire goal alone, mdp_1ghz PASS and mdp_t4
-PASS, with every own script passing on the four layouts, and `signoff run
-signoff/mdp_t4.toml --release` on its build ended SIGNOFF PASS with 30
-checks passed (runs/t4.rst). Release 1.3 is signed off.
+outline was derived from the first synthesized netlist with scan at 56%: a
+core of 155.952 x 78.300 um in a die of 160.272 x 82.620 um, with the width
+left beside the five pairs split between the west strip and an east strip
+so that the row stands centred. It is frozen, and the pins come from the
+delivered abstract, views/t4/mdp.lef. The shared sign-off settings are split
+by table count (signoff/mdp.common.toml, mdp.tables6.toml,
+mdp.tables4.toml), and the project's own scripts take their table and bank
+counts from the netlist. The derivative's flow has no setup check from
+`scan_en` (review row D7), so its scan-enable network is a chain of
+buffers, and the integration notes give it 2.5 ns where the other releases
+have 1 ns. `signoff run signoff/mdp_t4.toml` ends SIGNOFF PASS with 29 checks passed
+(runs/queue.rst; the first implementation is in runs/t4.rst). Release 1.3
+is signed off.
 
 ## Release 1.2
 
@@ -102,98 +117,92 @@ same query as release 1.0's, and `make 1ghz-floorplan-check` compares them
 with release 1.1's final database. The period, port budgets, SRAM power of
 the IR map and the grade's settings are variables whose defaults are
 release 1.0's values, and the stamps of releases 1.0 and 1.1 name their
-constraint files one by one, so that `make` still rebuilds both releases
-byte for byte (shown in a copy of commit dc2299c, runs/1ghz.rst).
-
-The grade closed in its first attempt. After the ECO stage's SLVT swaps on
-the routed database, setup at SS was +66.0 ps, and one hold path from
-`scan_in[1]` was mended by flow/1ghz/eco_hold.tcl, which gives the first
-cell after such a port its slower twin. `signoff run signoff/mdp_1ghz.toml`
-on the working build of commit 5ffd09e ended SIGNOFF PASS with 30 checks
-passed, and every own script passed on the grade's layout. The release
-run, one `make signoff` of all three configurations in a fresh clone of
-commit d18aeb2, took 200 min and ended mdp PASS, mdp_eco1 OPEN on its
-listed wire goal alone and mdp_1ghz PASS, with every own script passing on
-the three layouts; `signoff run signoff/mdp_1ghz.toml --release` on its
-build ended SIGNOFF PASS with 31 checks passed. Release 1.2 is signed off.
+constraint files one by one, so that the grade's files never make them
+rebuild. flow/1ghz/eco_hold.tcl gives the first cell after an input port
+its slower twin where a hold path from a port misses; on the current layout
+it found none. `signoff run signoff/mdp_1ghz.toml` ends SIGNOFF PASS with 30 checks passed
+(runs/queue.rst; the first implementation is in runs/1ghz.rst). Release 1.2
+is signed off.
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with one functional change made as an ECO on
+Release 1.1 is release 1.0 with two functional changes made as one ECO on
 its routed database: configuration register TABLE_OFF (address 3, one bit a
 table) switches a table off, so that a block whose macro fails MBIST in the
 field keeps predicting from the tables that remain (doc/interface.rst,
-section Table disable). It also adds sign-off mode `capture`, stand-alone
-hand-off constraints and an integration trial of the views.
+section Table disable), and the training queue holds twelve messages. It
+also adds sign-off mode `capture`, stand-alone hand-off constraints and an
+integration trial of the views.
 
 Release 1.1 is not signed off: one goal of the ECO is missed. The ECO is a
-directed patch of 194 cells at pins that release 1.0 already has, proved
-equal to the resynthesized patched RTL before routing, and routed in the
-router's incremental mode, in which the nets of release 1.0 keep their
-wires and only the patch's nets and the nets over its pins are routed. In
-the release run (`make signoff` in a clean clone of commit e9e2867, see
-Targets and results), both configurations passed every check except the
-ECO's goal for signal wire: 2.528e5 um against at most 252,365 um (release
-1.0 plus 2%). The patch's own nets need 5,356 um more than the nets that
-they replace, which is more than the 2% on its own, while the nets of
-release 1.0 grew by 34 um (runs/eco1.rst). That goal is the one row of
-signoff/pending, and `signoff run signoff/mdp_eco1.toml --release` on the
-release run's build ended SIGNOFF FAIL on it alone, with 30 checks passed.
-What has landed:
-
-- the specification of TABLE_OFF with three outcomes restated for the mask
-  positions, and its third review (doc/interface.rst, doc/design_review.rst
-  E13 to E17), with the RTL, model and testbench changes as patches in eco/;
-- the ECO stages on the routed release 1.0 database (`make eco1-src`,
-  `eco1-synth`, `eco1-patch`, `eco1-proof`, `eco1`, `eco1-timing`,
-  `eco1-finish`): flow/eco1_patch.tcl inserts the masks by query,
-  `eco1-proof` runs equiv and rtl on the placed patch, flow/eco1_route.py
-  routes in the router's incremental mode, and flow/eco1_count.py counts
-  what changed against release 1.0;
-- the views of the ECO's final database in views/, and integration notes
-  that describe them.
+directed patch of 225 cells at pins that release 1.0 already has
+(flow/eco1_patch.tcl), proved equal to the resynthesized patched RTL before
+routing, and routed in the router's incremental mode, in which the nets of
+release 1.0 keep their wires and only the patch's nets and the nets over
+its pins are routed. `signoff run signoff/mdp_eco1.toml` passes every check
+except the ECO's goal for signal wire: 2.531e5 um against at most 252,365
+um (release 1.0 plus 2%). The patch's own nets need 5,625 um more than the
+nets that they replace, which is more than the 2% on its own, while the nets
+of release 1.0 grew by 46 um (runs/queue.rst, runs/eco1.rst). That goal is
+the one row of signoff/pending. The ECO stages are `make eco1-src`,
+`eco1-synth`, `eco1-patch`, `eco1-proof` (equiv and rtl on the placed
+patch), `eco1` (the incremental route, flow/eco1_route.py, with
+flow/eco1_count.py counting what changed against release 1.0),
+`eco1-timing` and `eco1-finish`; views/ holds the views of the ECO's final
+database, and the integration notes describe them.
 
 ## Release 1.0
 
-Release 1.0 stays as it was signed off, and `make` still rebuilds its
-database: rtl/, tb/, model/ and the flow up to build/finish are those of
+Release 1.0 stays as it was signed off, and `make finish` still rebuilds
+its database: rtl/, tb/, model/ and the flow up to build/finish are those of
 release 1.0 (RTL frozen at commit 9b0b3e1, release records at commit
-022e9a9, runs/release.rst). In the release run of release 1.1 (commit
-e9e2867) the 1.0 stages rebuilt build/finish/final.odb byte for byte equal
-to the working build's, and `signoff run signoff/mdp.toml`, now with mode
-`capture`, ended SIGNOFF PASS with 27 checks passed, every own script
-passing on its netlist and layout. The release run of release 1.2 (commit
-d18aeb2) rebuilt it byte for byte again and ended SIGNOFF PASS with 28
-checks passed. `make finish` rebuilds the release 1.0
-database alone, and a checkout of commit 022e9a9 gives the release exactly
-as it was signed off, views and records included. The outline is a die of 184.464 x 95.040 um
-(17,531 um2) around a core of 180.144 x 90.720 um, in both releases.
+022e9a9, runs/release.rst). Its training queue holds at most eleven
+messages, one fewer than the requirements ask: its RTL counts the free
+entries before the oldest message leaves (specification, section Filter).
+On the working build above, `signoff run signoff/mdp.toml` ends SIGNOFF PASS with 28 checks passed,
+with its recorded figures unchanged. A checkout of commit 022e9a9 gives the
+release exactly as it was signed off, views and records included. The
+outline is a die of 184.464 x 95.040 um (17,531 um2) around a core of
+180.144 x 90.720 um, as for releases 1.1 and 1.2.
 
 ## Open items
 
-- The derivative's placed timing by class was read at placement only, with
-  ideal clocks. Its worst placed path (+39.9 ps, the training
-  configuration to a table's sweep state) crosses from the south band to a
-  channel, and the tree took it to +5.4 ps before global route repaired it.
-- The derivative's flow drops the setup check from `scan_en` (runs/t4.rst,
-  review row D7). Sign-off still times `scan_en` in every mode as before.
+- No release run in a fresh clone has been made of the repaired layouts.
+  The figures above come from the working build, on which `make signoff`
+  rebuilt only the derivative; releases 1.0 to 1.2 were built by the same
+  make targets earlier in the session (runs/queue.rst).
+- Release 1.1 misses its signal wire goal: 2.531e5 um against at most
+  252,365 um (release 1.0 plus 2%). The patch's own nets are 5,625 um longer
+  than the nets that they replace, which alone exceeds the 2%, so no route of
+  this patch meets the goal; the nets of release 1.0 grew by 46 um. The
+  queue's repair added 31 gates to the patch, and the wire went from 2.528e5
+  to 2.531e5 um.
+- Release 1.0's queue holds at most eleven messages, and it stays so, since
+  its RTL is frozen.
+- The integration notes' figures of release 1.1's views and of the
+  derivative were read again from this build. Those labelled release run
+  are release 1.0's, whose layout did not change, and the grade's clock
+  table is still that of its first implementation (release run of commit
+  d18aeb2); it was not measured again on the grade's new layout.
+- No sign-off mode times `scan_en`: every mode holds it by case analysis.
+  flow/scan_en_report.tcl, one of the own scripts, holds each final layout
+  to the time that the integration notes give. The derivative's flow has no
+  setup check from `scan_en` (review row D7), and its repair builds the
+  scan-enable network as a chain of slew buffers: 2,319.9 ps at SS against
+  the stated 2.5 ns, a margin of 180 ps.
+- The derivative's outline was derived from its first netlist. The mended
+  netlist would derive a core 0.432 um wider; it uses 56.1% of the frozen
+  core, and `make t4-outline` accepts up to 56.5%.
 - The derivative's bench patch changes the aging test's count of
   violations, which the review did not foresee (review row D6).
-- The grade's hold slack is +1.6 ps in shift at FF, the least of the three
-  releases, and no timing of the grade inside the core was run.
-- Release 1.1 misses its signal wire goal: 2.528e5 um against at most
-  252,365 um (release 1.0 plus 2%). The patch's own nets are 5,356 um longer
-  than the nets that they replace, which alone exceeds the 2%, so no route of
-  this patch meets the goal; the nets of release 1.0 grew by 34 um. This is
-  the third routing method: the first form (a cone-copy patch) reached
-  305,500 um, and the held-wire route 253,435 um with markers that failed
-  routing and drc.
-- The incremental route changes the wires of 162 nets of release 1.0 that
-  it was not asked to route, 87 of them clock nets with the tree's root
-  among them, where it clears markers in its later iterations. Setting
-  their wire type FIXED changed nothing in the installed router. The
+- The grade's hold slack is +3.0 ps at FF, and no timing of the grade inside
+  the core was run.
+- The incremental route of release 1.1 changes the wires of 161 nets of
+  release 1.0 that it was not asked to route, 87 of them clock nets with the
+  tree's root among them, where it clears markers in its later iterations.
+  Setting their wire type FIXED changed nothing in the installed router. The
   sign-off's clocks and frozen checks pass on the result (runs/eco1.rst).
-- The route stopped once with DRT-1231 on an untouched pin beside a new
+- The ECO's route stops once with DRT-1231 on an untouched pin beside a new
   gate, which the stage mends by routing that pin's net again
   (flow/eco1_access_pins.txt). The cause in the router is read from its
   source and not traced further.
@@ -233,7 +242,8 @@ It runs `signoff run --only lock,design,bench,coverage,mutants` on both
 1.0 and signoff/mdp_eco1.toml for the ECO's patched sources), `--only
 lock,design` on the grade's (signoff/mdp_1ghz.toml), `--only
 lock,design,bench` on the derivative's (signoff/mdp_t4.toml) with its
-outline, supply and floorplan checks and its flow through placement, the
+outline checks (with its failing case), supply and floorplan checks and its
+flow through placement, the
 flow of release 1.0 through placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an open
 supply pin), the floorplan check and its planted faults, and `signoff run
@@ -264,7 +274,11 @@ by class), `1ghz-views`, `1ghz-check-views` and the failing cases
 `1ghz-floorplan-check-bad` and `1ghz-frozen-bad`. The derivative's are
 `make t4-src`, `t4-synth`, `t4-floorplan` to `t4-finish` in build/t4, with
 `t4-outline`, `t4-sources`, `t4-classes`, `t4-views`, `t4-check-views`,
-`t4-integration`, `t4-function` and `t4-ci`. Every stage saves a database
+`t4-integration`, `t4-function`, `t4-ci` and the failing case
+`t4-outline-bad`. The own scripts that `make signoff` runs on each final
+layout are scripts/scan_shift_sim.py, mbist_sim.py, fourstate_sim.py,
+vt_share.py, check_floorplan.tcl and flow/scan_en_report.tcl, whose failing
+case is `make scan-en-bad`. Every stage saves a database
 under `build/` and reruns only when the content of its inputs changes.
 `THREADS` (default 4) `ROUTE_THREADS` (default 8) and `ECO1_ROUTE_THREADS`
 (default 12, the ECO's detailed route) pin the thread counts.
