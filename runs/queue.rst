@@ -329,3 +329,8 @@ release 1.1 also six of the seven TABLE_OFF flops, which the ECO's repair
 sized to RVT masters of the same footprint. The six SLVT clock cells of
 release 1.1 are the clock leaf buffers of its new flops, which its finish
 moves to SLVT.
+
+After it, on the same build and with the records of commit d8fc41d,
+``signoff run signoff/mdp_t4.toml --release`` ended SIGNOFF PASS with 30
+checks passed, and ``signoff run signoff/mdp_1ghz.toml --release`` SIGNOFF
+PASS with 31 (``-j 7`` each, side by side, 17:31 to 17:47).

@@ -54,7 +54,7 @@ release run in a fresh clone has been made of this state.
 | coverage | 90% lines and branches | 100% and 100% | the same | the same | the same | sign-off |
 | cell area, wire, power | reported | 4,637.0 um2, 247,416 um, 51.95 mW | 4,662.4 um2, 253,080 um, 52.02 mW | 4,693.1 um2, 255,120 um, 57.75 mW | 3,788.0 um2, 207,430 um, 38.30 mW | sign-off |
 | placed cells | 68,000 at most (1.0 to 1.2), 48,000 (1.3) | 31,861 | 32,085 | 32,495 | 26,233 | scripts/vt_share.py |
-| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 29 passed | sign-off |
+| verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | sign-off |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | views/t4/ | `make views`, `make 1ghz-views`, `make t4-views` |
 
 ## Training queue repair
@@ -99,7 +99,7 @@ mdp.tables4.toml), and the project's own scripts take their table and bank
 counts from the netlist. The derivative's flow has no setup check from
 `scan_en` (review row D7), so its scan-enable network is a chain of
 buffers, and the integration notes give it 2.5 ns where the other releases
-have 1 ns. `signoff run signoff/mdp_t4.toml` ends SIGNOFF PASS with 29 checks passed
+have 1 ns. `signoff run signoff/mdp_t4.toml` ends SIGNOFF PASS with 29 checks passed, and with `--release` on the same build SIGNOFF PASS with 30
 (runs/queue.rst; the first implementation is in runs/t4.rst). Release 1.3
 is signed off.
 
@@ -120,7 +120,7 @@ release 1.0's values, and the stamps of releases 1.0 and 1.1 name their
 constraint files one by one, so that the grade's files never make them
 rebuild. flow/1ghz/eco_hold.tcl gives the first cell after an input port
 its slower twin where a hold path from a port misses; on the current layout
-it found none. `signoff run signoff/mdp_1ghz.toml` ends SIGNOFF PASS with 30 checks passed
+it found none. `signoff run signoff/mdp_1ghz.toml` ends SIGNOFF PASS with 30 checks passed, and with `--release` SIGNOFF PASS with 31
 (runs/queue.rst; the first implementation is in runs/1ghz.rst). Release 1.2
 is signed off.
 
