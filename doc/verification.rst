@@ -137,14 +137,8 @@ and a start in t+2 or later starts them at word 0.
 The model counts the training queue's free entries at the start of the
 cycle with the entry of the oldest message free, since that message always
 leaves in stage 2, so the queue holds twelve messages as the specification
-requires (section Filter). The RTL of release 1.1 first counted the free
-entries before the departures, as release 1.0 does, and held at most eleven.
-Against this model, on that RTL, ``+test=training`` failed at both sizes
-(cycle 636: bank 5's write differs from the model's) and ``+test=random
-+seed=2`` failed at six tables (cycle 3599). With the RTL mended, every
-bench, coverage and mutant run passes at both sizes (``make function-eco1``
-and ``make t4-function`` at commit dd41425). Release 1.0's own model and
-RTL keep the count before the departures.
+requires (section Filter). Release 1.0's own model and RTL keep the count
+before the departures.
 
 The model of release 1.0 started the sweeps when AGING was lowered below
 the violation count, in a cycle in which no violation entered. The

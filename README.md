@@ -57,27 +57,6 @@ release run in a fresh clone has been made of this state.
 | verdict | SIGNOFF PASS | SIGNOFF PASS, 28 passed | SIGNOFF OPEN, 29 passed, wire goal | SIGNOFF PASS, 30 passed; `--release` PASS, 31 passed | SIGNOFF PASS, 29 passed; `--release` PASS, 30 passed | sign-off |
 | hand-off views | LEF, Liberty, netlist, SPEF, SDC | release 1.0's views at commit 022e9a9 | views/ | views/1ghz/ | views/t4/ | `make views`, `make 1ghz-views`, `make t4-views` |
 
-## Training queue repair
-
-The requirements give the training unit a 12-entry queue. The RTL of
-release 1.1, and so releases 1.2 and 1.3, counted the queue's free entries
-before the oldest message left, although the oldest always leaves in stage
-2, so no cycle ended with twelve messages queued. The mend counts the
-oldest message's entry as free (eco/rtl.patch, `mdp_train.sv`), and the
-reference model of release 1.1 (eco/model.patch) counts the same way. Against
-that model, `+test=training` fails on the unmended RTL at both sizes and
-`+test=random +seed=2` at six tables; with the mend every bench, coverage and
-mutant run passes (doc/verification.rst, section Release 1.1). Release 1.0
-keeps its frozen RTL, and its queue holds at most eleven messages
-(specification, section Filter).
-
-Each release built from release 1.1's sources was made again: release 1.1 as
-its ECO on release 1.0's routed database, with 31 more gates that give
-release 1.0's logic a remapped count and correct the count's next state,
-proved equal to the mended RTL before routing; releases 1.2 and 1.3 as new
-runs, with the pins of their delivered abstracts and their outlines.
-runs/queue.rst has every stage.
-
 ## Release 1.3
 
 Release 1.3 is a derivative of the block for a lower-cost core: release
@@ -174,11 +153,7 @@ outline is a die of 184.464 x 95.040 um (17,531 um2) around a core of
 - Release 1.1 misses its signal wire goal: 2.531e5 um against at most
   252,365 um (release 1.0 plus 2%). The patch's own nets are 5,625 um longer
   than the nets that they replace, which alone exceeds the 2%, so no route of
-  this patch meets the goal; the nets of release 1.0 grew by 46 um. The
-  queue's repair added 31 gates to the patch, and the wire went from 2.528e5
-  to 2.531e5 um.
-- Release 1.0's queue holds at most eleven messages, and it stays so, since
-  its RTL is frozen.
+  this patch meets the goal; the nets of release 1.0 grew by 46 um.
 - The integration notes' figures of release 1.1's views and of the
   derivative were read again from this build. Those labelled release run
   are release 1.0's, whose layout did not change, and the grade's clock
@@ -190,7 +165,7 @@ outline is a die of 184.464 x 95.040 um (17,531 um2) around a core of
   setup check from `scan_en` (review row D7), and its repair builds the
   scan-enable network as a chain of slew buffers: 2,319.9 ps at SS against
   the stated 2.5 ns, a margin of 180 ps.
-- The derivative's outline was derived from its first netlist. The mended
+- The derivative's outline was derived from its first netlist. The current
   netlist would derive a core 0.432 um wider; it uses 56.1% of the frozen
   core, and `make t4-outline` accepts up to 56.5%.
 - The derivative's bench patch changes the aging test's count of
